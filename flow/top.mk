@@ -28,6 +28,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory top-timing top-check
+	$(MAKE) --no-print-directory top-stage-timing TOP_STAGE=3_place.odb
 
 # Clock tree: the trunk and H-tree of cts.tcl, the spine's own tree and its
 # balance to the slices' registers
@@ -56,7 +57,7 @@ top-final: top-route
 	$(TOP_ORFS) finish
 	$(MAKE) --no-print-directory top-stage-timing TOP_STAGE=6_final.odb
 
-# Setup at SS and hold at FF of a stage from 4_cts on, with clock arrivals.
+# Setup at SS and hold at FF of a stage, with clock arrivals from 4_cts on.
 # The tool's exit code is lost in the log's pipe, so the summary must appear.
 top-stage-timing:
 	for corner in slow fast; do \

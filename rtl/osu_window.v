@@ -114,11 +114,20 @@ module osu_window (
   reg [18:0] in_left;      // chunks not yet fully taken
   reg        in_all;
 
+  // st_in_valid arrives late in the cycle, so every next state of a taken beat is prepared from registers
+  // and the take only selects it. The kept wires stop synthesis from folding the take back into the adders.
   wire take = st_in_valid & st_in_ready;
-  wire take_last = take & (in_beat == 7'd127);
+  wire beat_last = (in_beat == 7'd127);
 
-  wire [3:0] in_ahead_next = in_ahead + {3'd0, take_last} - {3'd0, win_retire};
-  wire       in_all_next = in_all | (take_last & (in_left == 19'd1));
+  (* keep *) wire [3:0]  ahead_idle = in_ahead - {3'd0, win_retire};
+  (* keep *) wire [3:0]  ahead_taken = in_ahead + {3'd0, beat_last} - {3'd0, win_retire};
+  (* keep *) wire        all_taken = in_all | (beat_last & (in_left == 19'd1));
+  (* keep *) wire [6:0]  beat_taken = in_beat + 7'd1;
+  (* keep *) wire [2:0]  slot_taken = beat_last ? in_slot + 3'd1 : in_slot;
+  (* keep *) wire [18:0] left_taken = beat_last ? in_left - 19'd1 : in_left;
+
+  wire [3:0] in_ahead_next = take ? ahead_taken : ahead_idle;
+  wire       in_all_next = take ? all_taken : in_all;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -136,11 +145,10 @@ module osu_window (
     end else begin
       in_ahead <= in_ahead_next;
       in_all <= in_all_next;
-      if (take)
-        in_beat <= in_beat + 7'd1;
-      if (take_last) begin
-        in_slot <= in_slot + 3'd1;
-        in_left <= in_left - 19'd1;
+      if (take) begin
+        in_beat <= beat_taken;
+        in_slot <= slot_taken;
+        in_left <= left_taken;
       end
     end
   end
@@ -161,11 +169,16 @@ module osu_window (
   wire write_load = write_free & port_valid;
   wire write_full_next = write_load | (write_full & ~write_valid);
   wire write_valid_next = write_full_next & slices_ready;
-  wire port_valid_next = take | (port_valid & ~write_load);
+  wire port_held = port_valid & ~write_load;
+  wire port_valid_next = take | port_held;
   wire [9:0] write_addr_next = write_load ? port_addr : write_addr;
   wire open_next = step_start | (win_open & ~(win_retire & (chunks_left == 19'd1)));
-  wire in_all_after = ~step_start & in_all_next;
-  wire [3:0] in_ahead_after = step_start ? 4'd0 : in_ahead_next;
+  wire write_room = ~write_full_next | write_valid_next;
+
+  (* keep *) wire ready_idle = link_active & open_next & ~(~step_start & in_all) &
+                               ~(~step_start & ahead_idle[3]) & (~port_held | write_room);
+  (* keep *) wire ready_taken = link_active & open_next & ~(~step_start & all_taken) &
+                                ~(~step_start & ahead_taken[3]) & write_room;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -177,17 +190,19 @@ module osu_window (
       port_valid <= port_valid_next;
       write_full <= write_full_next;
       write_valid <= write_valid_next;
-      st_in_ready <= link_active & open_next & ~in_all_after & ~in_ahead_after[3] &
-                     (~port_valid_next | ~write_full_next | write_valid_next);
+      st_in_ready <= take ? ready_taken : ready_idle;
     end
   end
 
   wire port_clk;
   wire write_clk;
 
+  // The port register loads at every edge where st_in_ready is high, taken or not, so that its clock gate
+  // is enabled from a register. While st_in_ready is high the register is free, since a held beat moves on
+  // at that edge, and a beat that was not taken leaves port_valid low.
   osu_icg u_port_icg (
     .clk     (clk),
-    .enable  (take),
+    .enable  (st_in_ready),
     .scan_en (scan_en),
     .gclk    (port_clk)
   );

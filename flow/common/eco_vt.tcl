@@ -12,18 +12,30 @@
 #      SLVT, worst first, as far as SLVT cells with more than eco_slvt_floor
 #      ps of slack can go back to LVT and the share stays a tenth of a point
 #      under the cap. A cell that goes back under half that floor returns to
-#      SLVT and stays.
-#   3. A swapped cell whose output then has less than eco_hold_floor ps of
-#      hold slack goes back to its first Vt.
+#      SLVT and stays. An LVT flop that launches a failing path becomes SLVT
+#      once every other cell on the path that may move is SLVT.
+#   3. A swapped cell whose output (or a flop's data input) then has less
+#      than eco_hold_floor ps of hold slack goes back to its first Vt.
+#   4. Endpoints with less than eco_hold_target ps of hold slack at any
+#      corner have one cell of their worst hold path made a Vt slower (SLVT
+#      to LVT, LVT to RVT) each round: the one with the most setup slack,
+#      if it has at least eco_hold_setup_floor ps. The flop that launches the
+#      path may be taken too. A swap that leaves its cell under
+#      eco_hold_setup_undo ps of setup slack, or lowers the hold slack at its
+#      inputs under the target, is undone and the cell stays.
 #
-# Flops, clock gates, clock cells and the kit's barred SLVT cells keep their
-# Vt.
+# Clock gates, clock cells, delay cells and ties keep their Vt. Flops move
+# only as the launching flop of a path in phases 2 and 4.
 
 set eco_rvt_margin 25.0
 set eco_slvt_floor 15.0
 set eco_setup_target 2.0
 set eco_hold_floor 5.0
 set eco_rounds 6
+set eco_hold_target 2.0
+set eco_hold_setup_floor 25.0
+set eco_hold_setup_undo 10.0
+set eco_hold_rounds 4
 
 # PARASITICS
 # ECO_ESTIMATE=1 times a global-route database instead, to try the script.
@@ -64,14 +76,64 @@ proc eco_fixed {cell ref} {
     return [vt_clock_cell $cell]
 }
 
+proc eco_flop {ref} {
+    return [regexp {^(DFF|SDF)} $ref]
+}
+
+# Flops are not among the cells listed at the start, so a flop's first Vt is
+# kept in ::eco_flops when it first moves.
+set ::eco_flops [dict create]
 proc eco_swap {cell to} {
     set ref [get_property $cell ref_name]
     set from [eco_vt $ref]
     set twin [regsub "_ASAP7_75t_${from}\$" $ref "_ASAP7_75t_${to}"]
     set lib_cell [vt_lib_cell $twin]
     if {$lib_cell eq ""} { return 0 }
+    set name [get_full_name $cell]
+    if {[eco_flop $ref] && ![dict exists $::eco_flops $name]} {
+        dict set ::eco_flops $name [list $cell $from]
+    }
     replace_cell $cell $lib_cell
     return 1
+}
+
+# Worst slack at a cell's pins of the given directions, clock pins aside. On
+# a logic cell the inputs add nothing to the output; on a flop they are its
+# own setup and hold checks, which move with its Vt.
+proc eco_pin_slack {cell check directions} {
+    set slack 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ni $directions || [get_property $pin is_register_clock]} { continue }
+        set pin_slack [get_property $pin slack_$check]
+        if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+    }
+    return $slack
+}
+
+# Worst path of each endpoint under a slack: its slack, the flop that
+# launches it (empty for a port) and the other cells that drive along it.
+# The path ends are read out before any other timing query, which frees
+# them.
+proc eco_paths {delay slack_max args} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay $delay {*}$args -group_path_count 1000000 \
+                     -endpoint_path_count 1 -slack_max $slack_max] {
+        set start_pin [get_property $end startpoint]
+        set start ""
+        if {![$start_pin is_top_level_port]} {
+            set start [$start_pin instance]
+            if {![eco_flop [get_property $start ref_name]]} { set start "" }
+        }
+        set cells {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} { continue }
+            set cell [$pin instance]
+            if {$cell ne $start} { lappend cells $cell }
+        }
+        lappend paths [list [get_property $end slack] $start $cells]
+    }
+    return $paths
 }
 
 # SLVT cells among those the cap counts: taps, fill and decap aside
@@ -88,10 +150,19 @@ proc eco_report {label} {
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
 
+proc eco_corner_report {label} {
+    foreach corner $::env(CORNERS) {
+        utl::info FLW 980 [format "Vt ECO %s, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+
 eco_report "before"
+eco_corner_report "before"
 
 # Cells that may move, each with its first Vt
 set eco_first {}
+set movable [dict create]
 set counted 0
 foreach cell [get_cells *] {
     set ref [get_property $cell ref_name]
@@ -99,6 +170,7 @@ foreach cell [get_cells *] {
     set vt [eco_vt $ref]
     if {$vt eq "" || [eco_fixed $cell $ref]} { continue }
     lappend eco_first [list $cell $vt]
+    dict set movable [get_full_name $cell] 1
 }
 set allowed [expr {int(($::env(SLVT_MAX_PCT) - 0.1) / 100.0 * $counted)}]
 
@@ -133,6 +205,27 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             if {$slack > $eco_slvt_floor} { lappend down [list $slack $cell] }
         }
     }
+
+    # Launching flops
+    # SLVT flops are don't-use in the kit, yet repair already leaves a few.
+    # One is taken here only when the rest of its failing path is SLVT, and
+    # it counts under the cap like any other cell.
+    set launchers [dict create]
+    foreach path [eco_paths max $eco_setup_target] {
+        lassign $path slack start cells
+        if {$start eq "" || [vt_clock_cell $start]} { continue }
+        if {[eco_vt [get_property $start ref_name]] ne "L"} { continue }
+        set ready 1
+        foreach cell $cells {
+            if {[dict exists $movable [get_full_name $cell]] && [eco_vt [get_property $cell ref_name]] ne "SL"} {
+                set ready 0
+                break
+            }
+        }
+        if {$ready} { dict set launchers [get_full_name $start] [list $slack $start] }
+    }
+    lappend up {*}[dict values $launchers]
+
     set room [expr {$allowed - $slvt_count}]
     set count [expr {min([llength $up], max(0, $room + [llength $down]))}]
     if {$count == 0} { break }
@@ -158,27 +251,102 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         set count [expr {min($count, $room + $lowered)}]
     }
     set raised 0
+    set flops 0
     foreach entry [lrange [lsort -real -increasing -index 0 $up] 0 [expr {$count - 1}]] {
-        if {[eco_swap [lindex $entry 1] SL]} { incr raised }
+        set cell [lindex $entry 1]
+        if {[eco_swap $cell SL]} {
+            incr raised
+            if {[dict exists $launchers [get_full_name $cell]]} { incr flops }
+        }
     }
     eco_parasitics
-    utl::info FLW 972 "Vt ECO round $round: $raised cells to SLVT, $lowered to LVT ($undone undone)"
+    utl::info FLW 972 "Vt ECO round $round: $raised cells to SLVT ($flops launching flops), $lowered to LVT ($undone undone)"
     if {$raised == 0} { break }
 }
 eco_report "after SLVT exchange"
 
-# 3. HOLD
+# 3. HOLD FLOOR
 set restored 0
-foreach entry $eco_first {
+foreach entry [concat $eco_first [dict values $::eco_flops]] {
     lassign $entry cell vt
     if {[eco_vt [get_property $cell ref_name]] eq $vt} { continue }
-    if {[vt_output_slack $cell min] < $eco_hold_floor} {
+    if {[eco_pin_slack $cell min {input output}] < $eco_hold_floor} {
         eco_swap $cell $vt
         incr restored
     }
 }
 eco_parasitics
 utl::info FLW 973 "Vt ECO: $restored cells back to their first Vt for hold"
+eco_report "after hold floor"
+
+# 4. SLOWER VT FOR HOLD
+eco_corner_report "before hold repair"
+set hold_kept [dict create]
+set hold_slowed 0
+set hold_undone 0
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+    set paths {}
+    foreach corner $::env(CORNERS) {
+        lappend paths {*}[eco_paths min $eco_hold_target -scenes $corner]
+    }
+    if {![llength $paths]} { break }
+
+    # One cell a path
+    set chosen [dict create]
+    foreach path $paths {
+        lassign $path slack start cells
+        set best ""
+        set best_slack $eco_hold_setup_floor
+        foreach cell [concat [list $start] $cells] {
+            if {$cell eq "" || [dict exists $hold_kept [get_full_name $cell]]} { continue }
+            set ref [get_property $cell ref_name]
+            if {[eco_vt $ref] ni {SL L}} { continue }
+            if {$cell eq $start} {
+                if {[vt_clock_cell $cell]} { continue }
+            } elseif {[eco_fixed $cell $ref]} {
+                continue
+            }
+            set setup [eco_pin_slack $cell max {input output}]
+            if {$setup >= $best_slack} {
+                set best $cell
+                set best_slack $setup
+            }
+        }
+        if {$best ne ""} { dict set chosen [get_full_name $best] $best }
+    }
+    if {![dict size $chosen]} { break }
+
+    set swapped {}
+    foreach cell [dict values $chosen] {
+        set from [eco_vt [get_property $cell ref_name]]
+        set input_hold [eco_pin_slack $cell min input]
+        if {[eco_swap $cell [dict get {SL L L R} $from]]} { lappend swapped [list $cell $from $input_hold] }
+    }
+    eco_parasitics
+
+    set flops 0
+    set undone 0
+    foreach entry $swapped {
+        lassign $entry cell from input_hold
+        set setup [eco_pin_slack $cell max {input output}]
+        set hold [eco_pin_slack $cell min input]
+        if {$setup < $eco_hold_setup_undo || $hold < min($eco_hold_target, $input_hold)} {
+            eco_swap $cell $from
+            dict set hold_kept [get_full_name $cell] 1
+            incr undone
+        } elseif {[eco_flop [get_property $cell ref_name]]} {
+            incr flops
+        }
+    }
+    if {$undone} { eco_parasitics }
+    set slowed [expr {[llength $swapped] - $undone}]
+    incr hold_slowed $slowed
+    incr hold_undone $undone
+    utl::info FLW 981 [format "Vt ECO hold round %d: %d paths under %.1f ps, %d cells a Vt slower (%d launching flops), %d undone" \
+        $round [llength $paths] $eco_hold_target $slowed $flops $undone]
+}
+utl::info FLW 982 "Vt ECO: $hold_slowed swaps to a slower Vt for hold ($hold_undone undone)"
+eco_corner_report "after hold repair"
 eco_report "after"
 
 set slvt_count [eco_slvt_count]
@@ -191,7 +359,7 @@ utl::info FLW 975 [format "Vt ECO: SLVT share %.1f%% (%d of %d cells)" $slvt_pct
 # SWAP LIST
 set eco_file [open $::env(ECO_SWAPS) w]
 set eco_count 0
-foreach entry $eco_first {
+foreach entry [concat $eco_first [dict values $::eco_flops]] {
     lassign $entry cell vt
     set ref [get_property $cell ref_name]
     if {[eco_vt $ref] eq $vt} { continue }

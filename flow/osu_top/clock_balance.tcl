@@ -121,7 +121,7 @@ proc group_mean {name} {
 # slice's own latency from its clock pin to its registers.
 set slice_pins {}
 foreach iterm [[$block findNet clk] getITerms] {
-    if {[[$iterm getInst] getName] eq "clk_trunk_0"} {
+    if {[[$iterm getInst] getName] eq "clk_trunk_0_buf"} {
         set trunk_pin $iterm
     }
 }
@@ -141,7 +141,7 @@ utl::info FLW 931 [format "Slice clock pins: %.1f to %.1f ps, slice latency %.1f
 set stages {}
 foreach name [list clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_trunk_3 clk_trunk_4 clk_htree_west \
         clk_htree_west_channel clk_htree_column_0] {
-    set inst [$block findInst $name]
+    set inst [$block findInst ${name}_buf]
     if {$inst ne "NULL"} {
         lappend stages [format "%s %.1f" $name [arrival [$inst findITerm Y]]]
     }

@@ -15,14 +15,15 @@ proc pin_location {iterm} {
 }
 
 # Places a tree buffer on the row under (x, y), driven by net from and
-# driving a new net of its own name.
+# driving a new net called name. The buffer is name_buf, since a cell and a
+# net of one name break the netlist's readers and the SPEF's pin names.
 proc tree_buffer {name x y from} {
     set row [row_at $y]
     set row_box [$row getBBox]
     set site [um [[$row getSite] getWidth]]
     set width [um [$::buffer_master getWidth]]
     set left [expr {round(($x - $width / 2) / $site) * $site}]
-    set inst [odb::dbInst_create $::block $::buffer_master $name]
+    set inst [odb::dbInst_create $::block $::buffer_master ${name}_buf]
     $inst setOrient [$row getOrient]
     $inst setLocation [expr {round($left * $::dbu)}] [$row_box yMin]
     $inst setPlacementStatus PLACED

@@ -22,6 +22,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# EDGE KEEP-OUT
+# Straps that reach the die's edge crowd the port pins there, so M5 to M7
+# stop 1.5 um short of it. pdn_done.tcl removes these with the slice keep-outs.
+set die [$block getDieArea]
+set edge [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+foreach layer {M5 M6 M7} {
+    set tech_layer [[$block getTech] findLayer $layer]
+    odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge}]
+    odb::dbObstruction_create $block $tech_layer [$die xMin] [expr {[$die yMax] - $edge}] [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [expr {[$die xMin] + $edge}] [$die yMax]
+    odb::dbObstruction_create $block $tech_layer [expr {[$die xMax] - $edge}] [$die yMin] [$die xMax] [$die yMax]
+}
+
 # TOP GRID
 # Rails and the M5/M6 straps feed the spine's cells. M7 runs over the whole
 # die and lands on every slice's M6 straps. M8 and M9 form the mesh under

@@ -34,6 +34,47 @@ create_blockage -region [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {dou
 create_blockage -region [list 0 [expr {double($spine_high) / $dbu}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
+# ROUTING BANDS
+# The edge strips and channels have no cells, and a port net that drops to
+# M2 to M5 there runs up a channel on M3 for 130 um and misses the slew
+# limit. M2 to M5 are closed outside the spine and the slices, so port nets
+# cross the slices on M7 and turn in the spine.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "osu_slice"} { lappend slice_boxes [$inst getBBox] }
+}
+set bands {}
+foreach {band_low band_high} [list 0 $spine_low $spine_high [$die yMax]] {
+    set slice_low $band_high
+    set slice_high $band_low
+    set spans {}
+    foreach box $slice_boxes {
+        if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
+            set slice_low [expr {min($slice_low, [$box yMin])}]
+            set slice_high [expr {max($slice_high, [$box yMax])}]
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    lappend bands [list 0 $band_low [$die xMax] $slice_low]
+    lappend bands [list 0 $slice_high [$die xMax] $band_high]
+    set x 0
+    foreach span [lsort -integer -index 0 $spans] {
+        if {[lindex $span 0] > $x} { lappend bands [list $x $slice_low [lindex $span 0] $slice_high] }
+        set x [lindex $span 1]
+    }
+    if {$x < [$die xMax]} { lappend bands [list $x $slice_low [$die xMax] $slice_high] }
+}
+set closed 0
+foreach box $bands {
+    lassign $box x_low y_low x_high y_high
+    if {$x_high <= $x_low || $y_high <= $y_low} continue
+    foreach layer {M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x_low $y_low $x_high $y_high
+    }
+    incr closed
+}
+puts "rows: M2 to M5 closed over $closed routing bands"
+
 # TAPS
 tapcell \
     -distance 25 \
