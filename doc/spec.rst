@@ -92,6 +92,23 @@ Changes after the freeze:
      - 44 scan ports instead of 42: eleven ``clk`` chains of the top's own and one ``pclk`` chain
        (``scan_in[43]``)
      - ``scan-check-top``: the nine ``clk`` chains held 1,331 flops, over the 1,200 limit (``doc/scan.rst``)
+   * - ``rtl/osu_window.v``
+     - the state-in port register's clock gate is enabled by ``st_in_ready`` instead of the taken beat, and the
+       counters' and ``st_in_ready``'s next states for a taken beat are prepared from registers, so that
+       ``st_in_valid`` only selects. Same outputs: an Icarus run of the old and new module side by side with
+       random inputs, 400,000 cycles for each of two seeds, gave no difference (two mutants of the new module
+       were caught by it). The run is not kept as a test.
+     - the routed top's sign-off timing: setup -162.5 ps at SS from ``st_in_valid`` into
+       ``u_window.u_port_icg`` (118 endpoints, run record "Top routing: first pass")
+   * - ``rtl/osu_egress.v``
+     - the state-out FIFO entry at the write pointer loads every offered beat, so its clock gate no longer
+       waits for ``st_out_ready``, and the room for the advance is worked out with and without a leaving beat
+       and selected by ``st_out_ready``. Same outputs: an Icarus run of the old and new module side by side
+       with random inputs, 300,000 cycles for each of two seeds, gave no difference (two mutants were caught).
+       The run is not kept as a test.
+     - the top's clock-tree timing after the change above: setup -52.0 ps at SS from ``st_out_ready`` into
+       ``u_egress.g_st_entry[2].u_gate`` and -48.1 ps into ``u_egress.advance_copy`` (run record "Top
+       routing: second pass")
 
 .. include:: top.rst
 

@@ -141,7 +141,6 @@ module osu_egress (
   reg  [1:0] st_read;
   reg        st_port_valid;
 
-  wire st_leave     = st_port_valid & st_out_ready;
   wire st_port_free = ~st_port_valid | st_out_ready;
   wire st_buffered  = st_count != 2'd0;
   wire st_pop       = st_port_free & st_buffered;
@@ -175,9 +174,12 @@ module osu_egress (
       wire        entry_clk;
       reg [536:0] entry;
 
+      // An entry at the write pointer loads every offered beat, pushed or not, so that its clock gate does
+      // not wait for st_out_ready. A beat that goes straight to the port meets an empty FIFO, so the entry is
+      // free and the write pointer stays.
       osu_icg u_gate (
         .clk     (clk),
-        .enable  (st_push & (st_write == i)),
+        .enable  (gather_st_valid & (st_write == i)),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
@@ -340,8 +342,13 @@ module osu_egress (
   // State side holds ST_DEPTH + 1 beats and the all-gather side AG_DEPTH
   // flits plus one waiting half. The result in the slice output register
   // only selects between two limits, to keep the path from the slice pins short.
-  wire [2:0] st_rest = {2'd0, gather_st_valid} + {1'b0, st_count} + {2'd0, st_port_valid} - {2'd0, st_leave} + {2'd0, advance_own};
-  wire st_room       = st_fresh ? (st_rest <= ST_DEPTH - 1) : (st_rest <= ST_DEPTH);
+  // st_out_ready arrives late, so the room is worked out with and without a leaving beat and st_out_ready
+  // selects.
+  wire [2:0] st_rest_stay  = {2'd0, gather_st_valid} + {1'b0, st_count} + {2'd0, st_port_valid} + {2'd0, advance_own};
+  wire [2:0] st_rest_leave = st_rest_stay - {2'd0, st_port_valid};
+  (* keep *) wire st_room_stay  = st_fresh ? (st_rest_stay <= ST_DEPTH - 1) : (st_rest_stay <= ST_DEPTH);
+  (* keep *) wire st_room_leave = st_fresh ? (st_rest_leave <= ST_DEPTH - 1) : (st_rest_leave <= ST_DEPTH);
+  wire st_room = st_out_ready ? st_room_leave : st_room_stay;
 
   wire [3:0] ag_rest = {3'd0, gather_ag_valid} + {3'd0, pack_waiting} + {2'd0, pack_valid, 1'b0} + {1'b0, ag_count, 1'b0} - {2'd0, ag_send, 1'b0} + {3'd0, advance_own};
   wire ag_room       = ag_fresh ? (ag_rest <= 2 * AG_DEPTH - 1) : (ag_rest <= 2 * AG_DEPTH);

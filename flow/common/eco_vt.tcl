@@ -22,7 +22,11 @@
 #      if it has at least eco_hold_setup_floor ps. The flop that launches the
 #      path may be taken too. A swap that leaves its cell under
 #      eco_hold_setup_undo ps of setup slack, or lowers the hold slack at its
-#      inputs under the target, is undone and the cell stays.
+#      inputs under the target, is undone and the cell stays. Paths from
+#      input ports are held to eco_port_hold_margin ps more, because their
+#      budget is taken from a reference register's clock pin that sign-off
+#      picks from its own parasitics, and that pin's clock came about 10 ps
+#      earlier there than in this session.
 #
 # Clock gates, clock cells, delay cells and ties keep their Vt. Flops move
 # only as the launching flop of a path in phases 2 and 4.
@@ -36,6 +40,7 @@ set eco_hold_target 2.0
 set eco_hold_setup_floor 25.0
 set eco_hold_setup_undo 10.0
 set eco_hold_rounds 4
+set eco_port_hold_margin 12.0
 
 # PARASITICS
 # ECO_ESTIMATE=1 times a global-route database instead, to try the script.
@@ -111,7 +116,8 @@ proc eco_pin_slack {cell check directions} {
 }
 
 # Worst path of each endpoint under a slack: its slack, the flop that
-# launches it (empty for a port) and the other cells that drive along it.
+# launches it (empty for a port), the other cells that drive along it and
+# whether it starts at a port.
 # The path ends are read out before any other timing query, which frees
 # them.
 proc eco_paths {delay slack_max args} {
@@ -131,7 +137,7 @@ proc eco_paths {delay slack_max args} {
             set cell [$pin instance]
             if {$cell ne $start} { lappend cells $cell }
         }
-        lappend paths [list [get_property $end slack] $start $cells]
+        lappend paths [list [get_property $end slack] $start $cells [$start_pin is_top_level_port]]
     }
     return $paths
 }
@@ -266,17 +272,19 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 eco_report "after SLVT exchange"
 
 # 3. HOLD FLOOR
-set restored 0
+# Every cell is judged before the first swap back, since a swap leaves its
+# nets without parasitics until they are read again.
+set restore {}
 foreach entry [concat $eco_first [dict values $::eco_flops]] {
     lassign $entry cell vt
     if {[eco_vt [get_property $cell ref_name]] eq $vt} { continue }
-    if {[eco_pin_slack $cell min {input output}] < $eco_hold_floor} {
-        eco_swap $cell $vt
-        incr restored
-    }
+    if {[eco_pin_slack $cell min {input output}] < $eco_hold_floor} { lappend restore $entry }
+}
+foreach entry $restore {
+    eco_swap {*}$entry
 }
 eco_parasitics
-utl::info FLW 973 "Vt ECO: $restored cells back to their first Vt for hold"
+utl::info FLW 973 "Vt ECO: [llength $restore] cells back to their first Vt for hold"
 eco_report "after hold floor"
 
 # 4. SLOWER VT FOR HOLD
@@ -287,7 +295,9 @@ set hold_undone 0
 for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     set paths {}
     foreach corner $::env(CORNERS) {
-        lappend paths {*}[eco_paths min $eco_hold_target -scenes $corner]
+        foreach path [eco_paths min [expr {$eco_hold_target + $eco_port_hold_margin}] -scenes $corner] {
+            if {[lindex $path 0] < $eco_hold_target || [lindex $path 3]} { lappend paths $path }
+        }
     }
     if {![llength $paths]} { break }
 
@@ -316,34 +326,44 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     }
     if {![dict size $chosen]} { break }
 
-    set swapped {}
+    # Swap and check
+    # Slacks are read for the whole batch before its first swap and after the
+    # parasitics are read again, never between swaps.
+    set before {}
     foreach cell [dict values $chosen] {
-        set from [eco_vt [get_property $cell ref_name]]
-        set input_hold [eco_pin_slack $cell min input]
-        if {[eco_swap $cell [dict get {SL L L R} $from]]} { lappend swapped [list $cell $from $input_hold] }
+        lappend before [list $cell [eco_vt [get_property $cell ref_name]] [eco_pin_slack $cell min input]]
+    }
+    set swapped {}
+    foreach entry $before {
+        lassign $entry cell from
+        if {[eco_swap $cell [dict get {SL L L R} $from]]} { lappend swapped $entry }
     }
     eco_parasitics
 
-    set flops 0
-    set undone 0
+    set undo {}
     foreach entry $swapped {
         lassign $entry cell from input_hold
-        set setup [eco_pin_slack $cell max {input output}]
-        set hold [eco_pin_slack $cell min input]
-        if {$setup < $eco_hold_setup_undo || $hold < min($eco_hold_target, $input_hold)} {
-            eco_swap $cell $from
-            dict set hold_kept [get_full_name $cell] 1
-            incr undone
-        } elseif {[eco_flop [get_property $cell ref_name]]} {
-            incr flops
+        if {[eco_pin_slack $cell max {input output}] < $eco_hold_setup_undo
+            || [eco_pin_slack $cell min input] < min($eco_hold_target, $input_hold)} {
+            lappend undo $entry
         }
     }
-    if {$undone} { eco_parasitics }
-    set slowed [expr {[llength $swapped] - $undone}]
+    foreach entry $undo {
+        lassign $entry cell from
+        eco_swap $cell $from
+        dict set hold_kept [get_full_name $cell] 1
+    }
+    if {[llength $undo]} { eco_parasitics }
+
+    set flops 0
+    foreach entry $swapped {
+        if {$entry ni $undo && [eco_flop [get_property [lindex $entry 0] ref_name]]} { incr flops }
+    }
+    set slowed [expr {[llength $swapped] - [llength $undo]}]
     incr hold_slowed $slowed
-    incr hold_undone $undone
+    incr hold_undone [llength $undo]
     utl::info FLW 981 [format "Vt ECO hold round %d: %d paths under %.1f ps, %d cells a Vt slower (%d launching flops), %d undone" \
-        $round [llength $paths] $eco_hold_target $slowed $flops $undone]
+        $round [llength $paths] $eco_hold_target $slowed $flops [llength $undo]]
 }
 utl::info FLW 982 "Vt ECO: $hold_slowed swaps to a slower Vt for hold ($hold_undone undone)"
 eco_corner_report "after hold repair"

@@ -16,7 +16,7 @@ set eco_status [catch {
 if {$eco_status || ![file exists $eco_swaps]} {
     utl::error FLW 977 "Vt ECO: the choice of swaps failed ($eco_error); see [file tail $eco_log]"
 }
-catch {exec grep FLW-097 $eco_log} eco_lines
+catch {exec grep -E {FLW-09[78]} $eco_log} eco_lines
 foreach line [split [string trim $eco_lines] "\n"] {
     puts $line
 }
