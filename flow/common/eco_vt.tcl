@@ -383,7 +383,9 @@ foreach entry [concat $eco_first [dict values $::eco_flops]] {
     lassign $entry cell vt
     set ref [get_property $cell ref_name]
     if {[eco_vt $ref] eq $vt} { continue }
-    puts $eco_file [list [get_full_name $cell] $ref]
+    # The database's own name, since STA's full name drops the escapes of
+    # brackets that are part of a flop's name.
+    puts $eco_file [list [[sta::sta_to_db_inst $cell] getName] $ref]
     incr eco_count
 }
 close $eco_file
