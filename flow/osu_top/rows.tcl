@@ -35,10 +35,11 @@ create_blockage -region [list 0 [expr {double($spine_high) / $dbu}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
 # ROUTING BANDS
-# The edge strips and channels have no cells, and a port net that drops to
-# M2 to M5 there runs up a channel on M3 for 130 um and misses the slew
-# limit. M2 to M5 are closed outside the spine and the slices, so port nets
-# cross the slices on M7 and turn in the spine.
+# The edge strips and channels have no cells, so a port net crosses them
+# unbuffered from its pin to the spine. The global router keeps every layer
+# over a slice closed, M7 too, so that crossing is always through a channel.
+# On M3 it ran 130 um and missed the slew limit, so M2 and M3 are closed
+# outside the spine and the slices and the crossing takes M4 to M7.
 set slice_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "osu_slice"} { lappend slice_boxes [$inst getBBox] }
@@ -68,12 +69,12 @@ set closed 0
 foreach box $bands {
     lassign $box x_low y_low x_high y_high
     if {$x_high <= $x_low || $y_high <= $y_low} continue
-    foreach layer {M2 M3 M4 M5} {
+    foreach layer {M2 M3} {
         odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x_low $y_low $x_high $y_high
     }
     incr closed
 }
-puts "rows: M2 to M5 closed over $closed routing bands"
+puts "rows: M2 and M3 closed over $closed routing bands"
 
 # TAPS
 tapcell \
