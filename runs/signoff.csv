@@ -10,8 +10,8 @@ osu_slice,excepted_endpoints,0
 osu_slice,exceptions,2
 osu_slice,hold_slack_ns,0.005604
 osu_slice,period_ns,0.9375
-osu_slice,power_mw,33.7642
-osu_slice,setup_slack_ns,-0.000701
+osu_slice,power_mw,33.7641
+osu_slice,setup_slack_ns,0.002124
 osu_slice,synth_cells,40619
 osu_slice,timed_endpoints,14822
 osu_slice,wire_length_um,201523

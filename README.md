@@ -24,7 +24,7 @@ run that made the figure.
 
 | target | result | run |
 | --- | --- | --- |
-| main clock 1.066 GHz (0.9375 ns), slice | WNS -0.7 ps (one endpoint), hold +5.6 ps, routed and extracted | `runs/slice_run10.rst`, `make slice-timing SLICE_STAGE=6_final.odb` |
+| main clock 1.066 GHz (0.9375 ns), slice | WNS +2.1 ps, hold +5.6 ps, routed and extracted after the Vt ECO; sign-off slack passes | `runs/top_route2.rst` (slice ECO), `make slice-timing SLICE_STAGE=6_final.odb` |
 | main clock, top | missed: WNS -162.5 ps (port paths into clock gates), hold -4.1 ps at FF, 132 router violations left | `runs/top_route.rst`, `make top-stage-timing TOP_STAGE=6_final.odb` |
 | throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, `make bench` at commit `7cb13f6` |
 | flit latency at most 28 cycles | 26 cycles | bench `test=latency`, as above |
@@ -35,7 +35,7 @@ run that made the figure.
 | scan chains at most about 1,200 flops | flush PASS: slice 4 x 875; top 44 chains, 40,381 flops, longest 1,089 | `make scan-check-slice`, `make scan-check-top` on the routed levels |
 | static IR drop at most 1% (slice) | passes sign-off's `ir` on the slice | `runs/signoff_first_pass.rst` |
 | fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 90.9% of nets within 10%, WNS 15.4 ps apart; top not fitted (trunk nets without parasitics) | `make rc-fit-slice`, `make rc-fit-top` |
-| sign-off | slice SIGNOFF OPEN (slack, -0.7 ps); top SIGNOFF FAIL | `runs/signoff_first_pass.rst` |
+| sign-off | slice SIGNOFF PASS; top SIGNOFF FAIL | `runs/signoff.csv` (`signoff run signoff/osu_slice.toml --record`), `runs/signoff_first_pass.rst` |
 
 ## Size
 
@@ -95,7 +95,6 @@ models.
 
 The rows of `signoff/pending`, each with its figure:
 
-- `osu_slice:slack`: setup WNS -0.7 ps at SS on one endpoint of the routed slice after the Vt ECO (u_adam.u_mul_step.product_1[24] from g_cfg[4].value[4])
 - `osu_top:parasitics`: 14 trunk and H-tree clock nets (clk_trunk_0 to clk_trunk_3, clk_htree_west and 9 more) without full parasitics on the routed top; 132 router violations left
 - `osu_top:electrical`: 832 pins over the 320 ps slew limit at SS, worst wire16396/A at 736 ps, on the routed top
 - `osu_top:slack`: setup -162.5 ps at SS from st_in_valid into u_window.u_port_icg (118 endpoints, port paths into clock gates clocked about 290 ps early); hold -12.3 ps at SS on grad_data[6] into u_ingress.port_data[6]
