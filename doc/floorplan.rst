@@ -156,6 +156,15 @@ so the port buffer in the spine drives the whole crossing. With the pin placer f
 square-slice run placed ``ag_data[76]`` 200 um east of its port register, and the output missed its budget by
 108 ps at placement. With the pins by column no all-gather output missed by more than 13 ps.
 
+In the routed tops the global router did not use M7 over the slices. No guide of the placed top lay inside a slice
+on any layer, and removing every obstruction from the slice's master in a trial session left the router's
+resources per layer unchanged, so the router closes a hardened block's whole footprint by itself. The north and
+south ports therefore reach the spine through the channels and the edge strips, where no repeater can stand either.
+On M3 such a crossing ran 130 um beside a slice and broke the slew limit (736 ps at SS). ``flow/osu_top/rows.tcl``
+closes M2 and M3 over the channels and edge strips, so the crossings take M4 to M7. With M2 to M5 closed the router
+fell back on the 2 um fringe that the slice's obstruction leaves along its edges, and the ports missed setup by
+250 ps at global route, so M4 and M5 stay open.
+
 Clocks
 ------
 
@@ -256,6 +265,9 @@ on a 50 um pitch per rail, given to sign-off as power sources, since the chip's 
 - A bump is a 16 um pad, so it feeds its M9 strap at five points 4 um apart. ``flow/osu_top/bumps.tcl`` reads the
   placed grid and writes these points into ``signoff/osu_top.power.toml``; it must be run again whenever the
   outline changes (``make top-bumps``).
+- M5 to M7 straps stop 1.5 um short of the die's edge (temporary obstructions in ``pdn.tcl``, removed in
+  ``pdn_done.tcl``). Straps that reached the edge left 132 router violations between them and the port pins, two of
+  them shorts to the supplies.
 - The top's M5 and M6 straps stop at the slices' outlines. ``pdn.tcl`` puts M5 and M6 obstructions over each
   slice while pdngen runs, and ``pdn_done.tcl`` removes them, so that the slices' pins stay open to routing. The
   slice's own LEF need not obstruct M6 for this to hold.

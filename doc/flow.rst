@@ -61,14 +61,25 @@ Vt ECO on the routed database
 
 The fill step of each level sources ``flow/common/eco_vt_apply.tcl`` (``POST_DENSITY_FILL_TCL``) on the routed
 database. It runs ``flow/common/eco_vt.tcl`` in a session of its own, which extracts with OpenRCX, reads the SPEF for
-each corner and chooses Vt swaps: RVT cells with under 25 ps of setup slack to LVT; LVT cells with under 2 ps to
-SLVT, worst first, while SLVT cells with over 15 ps go back to LVT so that the share stays a tenth of a point under
-the cap; and any swapped cell whose output then has under 5 ps of hold slack back to its first Vt. Flops, clock
-gates, delay cells, ties and cells on clock nets keep their Vt. The SPEF is read again after every batch. The swaps
-go to ``6_eco_swaps.txt``, and the fill step applies them with ``swapMaster``, since each pair of flavours shares
-its footprint and pins: every wire stands, and no router runs. The choice needs its own session because extraction
-drops the routes' patches from the database it runs on, and a database written after it lost them (sign-off's
-``routing`` check then found 15,131 M2 minimum-area errors and ``lvs`` three missing wires).
+each corner and chooses Vt swaps in four phases:
+
+- RVT cells with under 25 ps of setup slack go to LVT.
+- LVT cells with under 2 ps go to SLVT, worst first, while SLVT cells with over 15 ps go back to LVT so that the
+  share stays a tenth of a point under the cap. An LVT flop that launches a failing path goes to SLVT once every
+  other cell on the path is SLVT.
+- Any swapped cell (or swapped flop's data input) left with under 5 ps of hold slack returns to its first Vt.
+- Endpoints under 2 ps of hold slack at either corner get one cell of their worst hold path a Vt slower (SLVT to
+  LVT, LVT to RVT), the cell with the most setup slack and at least 25 ps of it, the launching flop included. Paths
+  from input ports are held to 14 ps, since sign-off picks the ports' reference register from its own parasitics
+  and that register's clock came about 10 ps earlier there than in the flow. A swap that leaves under 10 ps of
+  setup is undone.
+
+Clock gates, delay cells, ties and cells on clock nets keep their Vt. The SPEF is read again after every batch.
+The swaps go to ``6_eco_swaps.txt`` under the database's own instance names, and the fill step applies them with
+``swapMaster``, since each pair of flavours shares its footprint and pins: every wire stands, and no router runs.
+The choice needs its own session because extraction drops the routes' patches from the database it runs on, and a
+database written after it lost them (sign-off's ``routing`` check then found 15,131 M2 minimum-area errors and
+``lvs`` three missing wires).
 
 Slice flow
 ----------

@@ -362,8 +362,8 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     set slowed [expr {[llength $swapped] - [llength $undo]}]
     incr hold_slowed $slowed
     incr hold_undone [llength $undo]
-    utl::info FLW 981 [format "Vt ECO hold round %d: %d paths under %.1f ps, %d cells a Vt slower (%d launching flops), %d undone" \
-        $round [llength $paths] $eco_hold_target $slowed $flops [llength $undo]]
+    utl::info FLW 981 [format "Vt ECO hold round %d: %d paths under %.1f ps (%.1f ps from a port), %d cells a Vt slower (%d launching flops), %d undone" \
+        $round [llength $paths] $eco_hold_target [expr {$eco_hold_target + $eco_port_hold_margin}] $slowed $flops [llength $undo]]
 }
 utl::info FLW 982 "Vt ECO: $hold_slowed swaps to a slower Vt for hold ($hold_undone undone)"
 eco_corner_report "after hold repair"
