@@ -158,7 +158,7 @@ square-slice run placed ``ag_data[76]`` 200 um east of its port register, and th
 
 In the routed tops the global router did not use M7 over the slices. No guide of the placed top lay inside a slice
 on any layer, and removing every obstruction from the slice's master in a trial session left the router's
-resources per layer unchanged, so the router closes a hardened block's whole footprint by itself. The north and
+resources per layer unchanged, so the closure does not come from the slice's LEF. The north and
 south ports therefore reach the spine through the channels and the edge strips, where no repeater can stand either.
 On M3 such a crossing ran 130 um beside a slice and broke the slew limit (736 ps at SS). ``flow/osu_top/rows.tcl``
 closes M2 and M3 over the channels and edge strips, so the crossings take M4 to M7. With M2 to M5 closed the router
