@@ -225,3 +225,43 @@ are recorded in ``runs/signoff_first_pass.rst``.
      - 0
      - 132 (router)
      - 45,047 cells, SLVT 6.1%
+   * - slice run 10, finished again with the extended Vt ECO (top routing: second pass)
+     - finish
+     - +2.1
+     - 0
+     - +5.6
+     - 0
+     - 0 (router)
+     - 46,956 cells, SLVT 27.9%; SIGNOFF PASS
+   * - top, M2 to M5 closed over channels and strips (top routing: second pass)
+     - global route
+     - -249.9
+     - -5,042
+     -
+     - 0
+     -
+     - stopped after global route
+   * - top run 12, placement (top routing: second pass)
+     - placement
+     - +16.7
+     - 0
+     -
+     -
+     -
+     - 64% of the core
+   * - top run 12, clock tree
+     - clock tree
+     - -47.3
+     - -1,678
+     - +4.1
+     -
+     -
+     -
+   * - top run 12, global route
+     - global route
+     - -78.7
+     - -1,689
+     - -24.9
+     - 0
+     -
+     -

@@ -70,7 +70,7 @@ foreach {stage database} {PLACE 3_place CTS 4_cts GRT 5_1_grt} {
     foreach line [split [read $file] "\n"] {
         if {[regexp "^${database}_slow max: WNS (\\S+) ps, TNS (\\S+) ps$" $line -> wns tns]} continue
         if {[regexp "^$label margin (\\S+) ps: (met|missed)$" $line -> reported_floor]} continue
-        if {[regexp {^clock (slice pins|spine registers|both levels) } $line]} continue
+        if {[regexp {^clock (slice pins|spine registers|both levels)[: ]} $line]} continue
         if {[string trim $line] ne ""} {
             lappend failures "$label: unparsed line in $summary: $line"
         }

@@ -9,10 +9,12 @@ the flit buffer, the state window, the egress and the APB register file.
 
 ![Routed slice: banks on the west and east edges, pins on the north edge](runs/slice_route.png)
 
-The picture is the finished slice of `runs/slice_run10.rst` (`make slice-image SLICE_IMAGE_STAGE=6_final`).
+The picture is the finished slice of `runs/slice_run10.rst` (`make slice-image SLICE_IMAGE_STAGE=6_final`). The
+finished top of `runs/top_route2.rst` is `runs/top_route.png` (`make top-image`).
 
-**The design is not signed off.** The first full pass has run: both levels through routing and GDS, and a full
-`signoff run` of each. Its verdicts and open items are in `runs/signoff_first_pass.rst` and in the table below.
+**The design is not signed off.** The slice passes sign-off (`SIGNOFF PASS`); the top does not. Both levels are
+routed to GDS, and the second pass (`runs/top_route2.rst`) records the top's sign-off run and its open items, which
+also stand in the table below. The first pass is `runs/signoff_first_pass.rst`.
 
 The RTL is frozen at commit `2156fc6` (`doc/spec.rst`, "RTL freeze"). Every RTL change after it names its reason
 from a report in the change table there.
@@ -25,17 +27,17 @@ run that made the figure.
 | target | result | run |
 | --- | --- | --- |
 | main clock 1.066 GHz (0.9375 ns), slice | WNS +2.1 ps, hold +5.6 ps, routed and extracted after the Vt ECO; sign-off slack passes | `runs/top_route2.rst` (slice ECO), `make slice-timing SLICE_STAGE=6_final.odb` |
-| main clock, top | missed: WNS -162.5 ps (port paths into clock gates), hold -4.1 ps at FF, 132 router violations left | `runs/top_route.rst`, `make top-stage-timing TOP_STAGE=6_final.odb` |
+| main clock, top | missed: sign-off setup -67.3 ps at SS (input-port paths, 54 endpoints), hold -2.7 ps at FF; 0 router violations | `runs/top_route2.rst`, `signoff run signoff/osu_top.toml` |
 | throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, `make bench` at commit `7cb13f6` |
 | flit latency at most 28 cycles | 26 cycles | bench `test=latency`, as above |
-| SLVT at most 28% of cells | slice 27.9% (13,100 of 46,956); top 6.1% (2,730 of 45,047) | `make vt-check-slice VT_STAGE=6_final`, `make vt-check-top` |
+| SLVT at most 28% of cells | slice 27.9% (13,100 of 46,956); top 6.1% (2,752 of 45,261) | `make vt-check-slice VT_STAGE=6_final`, `make vt-check-top` (second pass) |
 | slice near-square at 54% | 121.8 x 122.3 um core, 58.4% after routing | `make slice-check` on `6_final.odb` |
 | top 3:2, channels at most 12 um | 561.9 x 374.8 um (1.50), channels 11.856 um | `make top-check` |
-| insertion delay at most 600 ps, skew 100 ps | not measured: `make clock-check` cannot annotate the 14 trunk nets; stage estimate after global route 569.8 to 755.4 ps and 185.5 ps of skew | `runs/top_route.rst` |
+| insertion delay at most 600 ps, skew 100 ps | missed: 674.5 ps and 126.4 ps at SS, 461.7 ps and 103.6 ps at FF, flat over both levels | `make clock-check`, `runs/top_route2.rst` |
 | scan chains at most about 1,200 flops | flush PASS: slice 4 x 875; top 44 chains, 40,381 flops, longest 1,089 | `make scan-check-slice`, `make scan-check-top` on the routed levels |
 | static IR drop at most 1% (slice) | passes sign-off's `ir` on the slice | `runs/signoff_first_pass.rst` |
-| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 90.9% of nets within 10%, WNS 15.4 ps apart; top not fitted (trunk nets without parasitics) | `make rc-fit-slice`, `make rc-fit-top` |
-| sign-off | slice SIGNOFF PASS; top SIGNOFF FAIL | `runs/signoff.csv` (`signoff run signoff/osu_slice.toml --record`), `runs/signoff_first_pass.rst` |
+| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 91.0% of nets within 10%, WNS 18.2 ps apart; top 67.5%, 56.0 ps apart | `make rc-fit-slice`, `make rc-fit-top` (second pass) |
+| sign-off | slice SIGNOFF PASS; top not signed off (electrical, slack, clocks open) | `runs/signoff.csv`, `runs/top_route2.rst` |
 
 ## Size
 
@@ -95,20 +97,21 @@ models.
 
 The rows of `signoff/pending`, each with its figure:
 
-- `osu_top:parasitics`: 14 trunk and H-tree clock nets (clk_trunk_0 to clk_trunk_3, clk_htree_west and 9 more) without full parasitics on the routed top; 132 router violations left
-- `osu_top:electrical`: 832 pins over the 320 ps slew limit at SS, worst wire16396/A at 736 ps, on the routed top
-- `osu_top:slack`: setup -162.5 ps at SS from st_in_valid into u_window.u_port_icg (118 endpoints, port paths into clock gates clocked about 290 ps early); hold -12.3 ps at SS on grad_data[6] into u_ingress.port_data[6]
-- `osu_top:lvs`: two shorts on the routed top (VDD to ag_data[11], VSS to apb_prdata[8]) among the 132 router violations left
-- `osu_top:clocks`: clock slew 132.4 ps at TT on 26 of 12,390 register clock pins (u_egress.g_st_entry[2]), over 60 ps, on the routed top
-- `osu_top:routing`: router's spacing violations at the die's north edge (y = 373.3 to 373.6 um) and the west edge between port pins and the M6/M7 supply straps, among the 132 left
-- `insertion-delay`: not measured: flat timing cannot annotate the 14 trunk nets, whose buffers carry the nets' names; stage estimate after global route 569.8 to 755.4 ps, over the 600 ps limit
-- `skew`: stage estimate after global route 185.5 ps over both levels, over the 100 ps limit; not measured flat
-- `flat-timing`: stops with "14 drivers are only partly annotated" on the routed top (same cause as insertion-delay)
-- `rc-fit`: slice: 90.9% of nets within 10% and WNS 15.4 ps apart, both over their limits; top: clk_trunk_0 has no extracted parasitics
-- `margin-check`: slice global route -102.7 ps against -19; top clock tree -139.7 and global route -204.4 against -28 and -19; the script cannot read the top's clock lines and finds no top placement summary
+- `osu_top:electrical`: 935 pins over the 320 ps slew limit at SS, worst input435/A at 659 ps (st_in_data[121], 114 um of M2 and 129 um of M3 along a slice's edge fringe, unbuffered), on the routed top
+- `osu_top:slack`: setup -67.3 ps at SS from grad_data[146] into u_ingress.port_data[146] (54 endpoints, input-port paths and the state-in counters u_window.in_left); output setup -7.7 ps on ag_data[96]; hold -2.7 ps at FF on 6 endpoints (u_ingress.port_data to g_entry[0].entry_data)
+- `osu_top:clocks`: clock slew 100.9 ps at TT on 26 of 12,390 register clock pins (u_window.write_data[411]), over 60 ps, on the routed top
+- `insertion-delay`: 674.5 ps at SS (u_slice_5 g_cfg[4].value[4]), over the 600 ps limit, by flat timing of both levels; 461.7 ps at FF
+- `skew`: 126.4 ps at SS and 103.6 ps at FF over 40,013 register clock pins of both levels, over the 100 ps limit, by flat timing
+- `flat-timing`: flat timing of both levels: setup WNS -100.9 ps at SS (142 endpoints), hold WNS -16.1 ps at FF (46 endpoints)
+- `rc-fit`: slice: 91.0% of nets within 10%, WNS 18.2 ps apart; top: 67.5% of nets within 10%, WNS 56.0 ps apart; all over their limits
+- `margin-check`: slice global route -102.7 ps against -19 (run 10 flow); top clock tree -47.3 and global route -78.7 against -28 and -19
 
 Also open:
 
 - The slice's databases of run 10 came from the flow before the SLVT recovery was corrected (`runs/slice_run10.rst`);
   a rebuild on the committed flow differs from them from placement on.
+- `make signoff` has not run from a clean checkout. It ran with the flow steps left out (`SIGNOFF_FLOW=`) on the
+  databases of `runs/top_route2.rst`.
+- The top's port nets still cross the channels unbuffered. The global router uses the 2 um fringe along each
+  slice's edges, which the routing bands do not close (`doc/floorplan.rst`).
 - Mutant survivors that no port test reaches are listed in `doc/verification.rst`.
