@@ -336,6 +336,12 @@ survivors are a literal edit of the ``reads_done`` start value (mutant 95, caugh
 but not as drawn), one term of the slot load condition and a stuck reset of ``valid_group_4`` in one slice. The
 control draw differs from the earlier run, because ``osu_egress.v`` changed in between.
 
+After the state-in window's change (``doc/spec.rst``, changes after the freeze) the top's full sign-off run of
+``runs/top_route2.rst`` drew a new control survivor: mutant 94, ``open_next`` stuck at 1 in ``ready_taken``. That
+term only matters when a beat is taken in the cycle that retires the step's last chunk. By then every beat of the
+step has been taken, so ``in_all`` is set and ``st_in_ready`` is low, and no beat can be taken. We believe the
+mutant is equivalent, but this was reasoned and not proven, and no test was added for it.
+
 Open points
 -----------
 

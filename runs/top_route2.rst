@@ -209,4 +209,4 @@ databases (the flow steps were left out, as the databases had just been built). 
      - each check failed on its bad input
 
 Flat timing now annotates every net, since the trunk buffers no longer share their nets' names. Its insertion delay
-and skew replace the stage estimates of the first pass, which were 95 ps and 60 ps higher.
+and skew replace the stage estimates of the first pass, which were 81 ps and 59 ps higher.
