@@ -63,6 +63,10 @@ $(SIGNOFF_STEPS)/%.status: $(SIGNOFF_BUILT) $(SIGNOFF_SOURCES)
 	$(MAKE) --no-print-directory $* VT_STAGE=6_final > $(SIGNOFF_STEPS)/$*.log 2>&1; \
 	  echo $$? > $@
 
+# The top's levels check reads the slice's own run, which empties its folder
+# when it starts, so the top waits for it.
+$(SIGNOFF_STEPS)/signoff-top.status: $(SIGNOFF_STEPS)/signoff-slice.status
+
 # Each full run writes its figures to runs/signoff.csv, which the next run's
 # record check compares with.
 signoff-slice:

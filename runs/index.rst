@@ -265,3 +265,11 @@ are recorded in ``runs/signoff_first_pass.rst``.
      - 0
      -
      -
+   * - top run 12, finished with the Vt ECO
+     - finish
+     - -67.3
+     - -975
+     - -2.7
+     - 0
+     - 0 (router)
+     - 45,261 cells, SLVT 6.1%; SIGNOFF FAIL (slack, clocks, electrical open)

@@ -210,3 +210,40 @@ databases (the flow steps were left out, as the databases had just been built). 
 
 Flat timing now annotates every net, since the trunk buffers no longer share their nets' names. Its insertion delay
 and skew replace the stage estimates of the first pass, which were 81 ps and 59 ps higher.
+
+Top sign-off
+------------
+
+``signoff run signoff/osu_top.toml -j 6 --record``, started by ``make signoff`` at the same time as the slice's run,
+ended in 70 minutes (``drc`` took 4,199 s on 434 of 2,166 windows)::
+
+    FAIL  parasitics   3 of 4 items passed, 408 s
+            fail pending/*: nothing fails under the pending row osu_top:parasitics: remove the row
+    OPEN  electrical   7 of 13 items passed, 434 s
+            fail slew/func/SS: 935 pins over; worst input435/A 0.6591 ns (at most 0.32), input146/A 0.5513 ns (at most 0.32)
+    OPEN  slack        31 of 36 items passed, 445 s
+            fail setup/func/SS: -0.067283 ns (at least 0), grad_data[146] to u_ingress.port_data[146]$_DFF_P_/D; 54 of 26158 endpoints miss, by 0.9609 ns in all
+            fail output_setup/func/SS: -0.007655 ns (at least 0), u_egress.ag_port[96]$_DFF_P_/QN to ag_data[96]; 3 of 902 endpoints miss, by 0.01394 ns in all
+            fail hold/func/FF: -0.002719 ns (at least 0), u_ingress.port_data[134]$_DFF_P_/QN to u_ingress.g_entry[0].entry_data[134]$_DFF_P_/D; 6 of 26150 endpoints miss, by 0.009268 ns in all
+    FAIL  lvs          7 of 8 items passed, 830 s
+            fail pending/*: nothing fails under the pending row osu_top:lvs: remove the row
+    OPEN  clocks       14 of 16 items passed, 1072 s
+            fail slew/func/TT: 100.92 ps (at most 60), u_window.write_data[411]$_DFF_P_/CLK; 26 of 12390 pins over
+    FAIL  routing      6 of 7 items passed, 1173 s
+            fail pending/*: nothing fails under the pending row osu_top:routing: remove the row
+    PASS  drc          3 of 3 items passed, 4199 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail osu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL osu_top (not signed off): 22 passed; failed: routing, lvs, parasitics, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The verdict is recorded in ``runs/signoff.csv``. Three of its four failures are pending rows of the first pass
+(``osu_top:parasitics``, ``osu_top:lvs``, ``osu_top:routing``) under which nothing failed any more: the trunk nets
+are annotated, the two supply shorts and the router violations are gone. The rows were removed after the run
+started. The fourth, ``levels``, failed because the slice's own run, started beside it, had emptied its folder;
+``signoff run signoff/osu_top.toml --only levels`` afterwards passed, and ``make signoff`` now starts the top's run
+after the slice's. ``rtl``, ``equiv``, ``gatesim``, ``power``, ``ir``, ``crossings`` and ``structure``, which
+stopped on the trunk's names in the first pass, all passed. What stays open is slack, electrical and clocks, in
+``signoff/pending``. No full top run was made after the rows were removed.
+
+Not run in this pass: ``make signoff`` from a clean checkout, a third top build with the slices' fringes closed,
+and an ECO for the port paths' setup.
