@@ -243,7 +243,12 @@ started. The fourth, ``levels``, failed because the slice's own run, started bes
 ``signoff run signoff/osu_top.toml --only levels`` afterwards passed, and ``make signoff`` now starts the top's run
 after the slice's. ``rtl``, ``equiv``, ``gatesim``, ``power``, ``ir``, ``crossings`` and ``structure``, which
 stopped on the trunk's names in the first pass, all passed. What stays open is slack, electrical and clocks, in
-``signoff/pending``. No full top run was made after the rows were removed.
+``signoff/pending``. No full top run was made after the rows were removed. With the rows gone,
+``signoff run signoff/osu_top.toml --only parasitics,routing,lvs -j 6`` gave::
+
+    PASS  parasitics   3 of 3 items passed, 107 s
+    PASS  lvs          7 of 7 items passed, 427 s
+    PASS  routing      6 of 6 items passed, 678 s
 
 Not run in this pass: ``make signoff`` from a clean checkout, a third top build with the slices' fringes closed,
 and an ECO for the port paths' setup.
