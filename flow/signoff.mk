@@ -1,9 +1,13 @@
 # FULL BUILD AND SIGN-OFF
 # Every level from the checkout to GDS, sign-off on each, and the own checks
 # on the final databases. The flow steps run in order and stop the run, since
-# nothing after them has a database to judge. The checks then run side by
-# side (SIGNOFF_JOBS at a time), each even when another fails, and
-# build/signoff/summary.txt lists every step with its exit status.
+# nothing after them has a database to judge. The slice's sign-off runs
+# beside the top's flow. The checks then run side by side (SIGNOFF_JOBS at a
+# time), each even when another fails, and build/signoff/summary.txt lists
+# every step with its exit status.
+#
+# Both levels route even when global route misses its stage margin, since the
+# build must reach GDS to be judged. margin-check reports the miss.
 #
 # Each check leaves a status file in build/signoff/steps. A check runs again
 # when any final database, netlist, GDS or SPEF, or any file under rtl/, tb/,
@@ -12,12 +16,13 @@
 SIGNOFF_CORES ?= 8
 SIGNOFF_JOBS ?= 3
 SIGNOFF_RUN_CORES ?= 5
+SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_STEPS = build/signoff/steps
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 
 SIGNOFF_FLOW = slice-final \
-	slice-abstract \
-	top-final
+	slice-abstract
+SIGNOFF_GATES = SLICE_GRT_GATE=0 TOP_GRT_GATE=0
 
 SIGNOFF_CHECKS = signoff-slice \
 	signoff-top \
@@ -30,8 +35,10 @@ SIGNOFF_CHECKS = signoff-slice \
 	rc-fit-slice rc-fit-top rc-fit-bad \
 	margin-check margin-check-bad
 
-SIGNOFF_BUILT = $(foreach level,osu_slice osu_top,$(addprefix build/$(level)/results/asap7/$(level)/base/, \
-	6_final.odb 6_final.gds 6_final.v 6_final.spef))
+SIGNOFF_SLICE_BUILT = $(addprefix build/osu_slice/results/asap7/osu_slice/base/, \
+	6_final.odb 6_final.gds 6_final.v 6_final.spef)
+SIGNOFF_BUILT = $(SIGNOFF_SLICE_BUILT) $(addprefix build/osu_top/results/asap7/osu_top/base/, \
+	6_final.odb 6_final.gds 6_final.v 6_final.spef)
 SIGNOFF_SOURCES = $(shell find rtl tb tests flow signoff design.json designs -type f 2>/dev/null)
 
 .PHONY: signoff signoff-flow signoff-checks signoff-slice signoff-top
@@ -40,10 +47,14 @@ signoff:
 	mkdir -p $(SIGNOFF_STEPS)
 	: > $(SIGNOFF_SUMMARY)
 	for step in $(SIGNOFF_FLOW); do \
-	  $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES) > build/signoff/$$step.log 2>&1; \
+	  $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES) $(SIGNOFF_GATES) > build/signoff/$$step.log 2>&1; \
 	  status=$$?; echo "$$step $$status" >> $(SIGNOFF_SUMMARY); \
 	  [ $$status -eq 0 ] || { cat $(SIGNOFF_SUMMARY); exit 1; }; \
 	done
+	$(MAKE) --no-print-directory $(SIGNOFF_STEPS)/signoff-slice.status SIGNOFF_RUN_CORES=$(SIGNOFF_SLICE_CORES) & \
+	$(MAKE) --no-print-directory top-final NUM_CORES=$(SIGNOFF_CORES) $(SIGNOFF_GATES) > build/signoff/top-final.log 2>&1; \
+	  status=$$?; wait; echo "top-final $$status" >> $(SIGNOFF_SUMMARY); \
+	  [ $$status -eq 0 ] || { cat $(SIGNOFF_SUMMARY); exit 1; }
 	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-checks
 	for step in $(SIGNOFF_CHECKS); do \
 	  if [ -f $(SIGNOFF_STEPS)/$$step.status ]; then \
@@ -63,8 +74,14 @@ $(SIGNOFF_STEPS)/%.status: $(SIGNOFF_BUILT) $(SIGNOFF_SOURCES)
 	$(MAKE) --no-print-directory $* VT_STAGE=6_final > $(SIGNOFF_STEPS)/$*.log 2>&1; \
 	  echo $$? > $@
 
-# The top's levels check reads the slice's own run, which empties its folder
-# when it starts, so the top waits for it.
+# The slice's run needs only the slice. The top's levels check reads the
+# slice's own run, which empties its folder when it starts, so the top waits
+# for it.
+$(SIGNOFF_STEPS)/signoff-slice.status: $(SIGNOFF_SLICE_BUILT) $(SIGNOFF_SOURCES)
+	mkdir -p $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory signoff-slice VT_STAGE=6_final > $(SIGNOFF_STEPS)/signoff-slice.log 2>&1; \
+	  echo $$? > $@
+
 $(SIGNOFF_STEPS)/signoff-top.status: $(SIGNOFF_STEPS)/signoff-slice.status
 
 # Each full run writes its figures to runs/signoff.csv, which the next run's
