@@ -11,14 +11,15 @@ balances it. ``pclk`` gets an ordinary tree.
 Trunk and H-tree
 ----------------
 
-The south edge strip and the slices have no rows, so the first buffer stands on the spine's lowest row straight above
-the pin. From there the trunk rises to the spine's centre line and runs east to its middle, between the two middle
-slice columns. At the middle it splits west and east to the channel between each pair of columns, then to the centre
-line of every column, where one buffer drives the clock pins of the south and the north slice of that column. Every
-slice pin stands at the middle of its pin edge and the two rows mirror each other, so all eight paths have the same
-wire and the same buffers.
+The first buffer stands on the lowest row of the south edge strip, straight above the pin. From there the trunk rises
+through the west strip beside the slices, which has no rows, to the spine's centre line and runs east to its middle,
+between the two middle slice columns. At the middle it splits west and east to the channel between each pair of
+columns, then to the centre line of every column, where one buffer drives the clock pins of the south and the north
+slice of that column. Every slice pin stands at the middle of its pin edge and the two rows mirror each other, so all
+eight paths have the same wire and the same buffers.
 
-The places below come from the placed top (slice abstract 126.576 x 126.630 um).
+The places below come from the placed top (slice abstract 126.576 x 126.630 um) of the trial in the run record
+"Top trial: port buffers in the edge strips", the first with rows in the edge strips.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +29,14 @@ The places below come from the placed top (slice abstract 126.576 x 126.630 um).
      - length
      - buffers
      - place
-   * - pin to the spine's lowest row
-     - 138.8 um
+   * - pin to the south strip's lowest row
+     - 2.2 um
      - 1
-     - M7, no rows below y = 138.78 um
+     - M7, first strip row at y = 2.16 um
    * - up to the centre line and east to the middle
-     - 332.2 um
-     - 3
-     - ``TOP_CLOCK_STEP_UM`` = 120 gives three equal steps of 110.7 um
+     - 477.2 um
+     - 4
+     - ``TOP_CLOCK_STEP_UM`` = 120 gives four equal steps of 119.3 um, each buffer on the row nearest its place
    * - middle to the channel of columns 0/1 and 2/3
      - 138.5 um
      - 2 a side
@@ -49,12 +50,12 @@ The places below come from the placed top (slice abstract 126.576 x 126.630 um).
      - none
      - to y = 136.58 (south) and 238.18 um (north)
    * - pin to any slice clock pin
-     - 729.5 um
+     - 737.9 um
      - 8 in series
-     - 12 buffers in all
+     - 13 buffers in all
 
 The trunk and H-tree buffers are ``BUFx12f_ASAP7_75t_SL`` (``TOP_CLOCK_TRUNK_CELL``). The trunk carries every
-register of the design in series, so we give its twelve cells the fast flavour. In LVT the same trunk reached the
+register of the design in series, so we give its thirteen cells the fast flavour. In LVT the same trunk reached the
 slice pins 52 ps later. Their nets are marked don't-touch, so that no later repair buffers them. Clock wires are
 estimated on M6 (horizontal) and M7 (vertical), the layers that the trunk must be routed on. The platform's figure
 (51 ohm/um) or M5 would make the trunk 50 to 105 ps slower than these layers give, so the routing stage must hold
@@ -76,9 +77,10 @@ the mean late arrival at the eight slice pins plus that latency. ``clock_balance
 
 - A branch buffer that drives eight leaves or more over more than ``TOP_CLOCK_BRANCH_SPAN_UM`` (60 um) is split
   into a west and an east half, each behind a buffer of its own.
-- A leaf whose registers spread over more than ``TOP_CLOCK_LEAF_SPAN_UM`` (40 um) is split the same way along its
-  longer side. The builder and its long-wire repair leave a few leaves over 130 um wide, whose far registers come
-  100 ps late with 88 ps of clock slew.
+- A leaf whose registers spread over more than ``TOP_CLOCK_LEAF_SPAN_UM`` (40 um) is split along its longer side,
+  at the widest gap between its registers. The builder and its long-wire repair leave a few leaves over 130 um wide,
+  whose far registers come 100 ps late with 88 ps of clock slew. A split at the middle register instead left one
+  leaf of the second pass's routed top 139 um wide, with 101 ps of clock slew at TT.
 - Inside each group (the free registers, or the registers of one gate) every leaf buffer whose registers come
   earlier than the group's 90th percentile gets delay buffers (``TOP_CLOCK_DELAY_CELL``) ahead of it.
 - If a group already comes later than the target, the target moves to the latest group, so that the groups still

@@ -4,8 +4,8 @@ Top floorplan, clocks and power
 The top places the hardened slice eight times, in two rows of four, around a horizontal spine that holds every top
 unit. Each slice has its pins centred on its north edge, so the south row is placed R0 and the north row MX, and
 every slice faces the spine with its pin edge. Flit ports sit on the north edge and state ports on the south edge,
-and their buses cross the slices on M7 to reach the spine. The slices stop at M6, the top's signals at M7, and M8
-and M9 carry only the supply mesh under the bumps.
+with their port buffers in the edge strips beside the pins, and their buses reach the spine through the channels.
+The slices stop at M6, the top's signals at M7, and M8 and M9 carry only the supply mesh under the bumps.
 
 The scripts in ``flow/osu_top`` read the slice's size from its LEF and derive every place from it, so a new slice
 abstract changes the numbers below and not the scripts. We give them for the slice of the plan (103.032 x
@@ -57,6 +57,10 @@ height that is left.
      - 47.25 um (175 rows)
      - 97.20 um (360 rows)
      - spine less a 2 um keep-out at each slice's pin edge
+   * - strip rows, north and south
+     - 5.67 um (21 rows each)
+     - 5.67 um (21 rows each)
+     - edge strip less 2 um at the die's edge and 2 um at the slices
 
 If a larger slice left less than 40 um of spine, the spine would keep 40 um and the outline would widen, with the
 extra width split between the two side strips.
@@ -75,8 +79,11 @@ quarter of it (before the scan swap). A square slice widens the row by 94 um and
 of which goes to the spine: 101.5 um, a tenth filled. The spare height costs only area, since the channels and
 strips are fixed and the outline follows from the slice row.
 
-Channels and edge strips carry routing only. They have no rows, and two hard placement blockages cover everything
-south and north of the spine, slices included. The side strips beside the spine are part of the spine.
+Channels carry routing only and have no rows. The north and south edge strips have rows for the port buffers
+and the repeaters that repair puts on their nets, but no logic. Two hard placement blockages cover everything south
+and north of the spine during global placement. After it, ``place_repair.tcl`` removes them, moves each north and
+south port's buffer to the strip row beside its pin, and sends back to the spine's edge the few spine cells that the
+global placer left over the strips. The side strips beside the spine are part of the spine.
 
 Slice places
 ------------
@@ -150,20 +157,24 @@ offset ports go between the two middle columns, within 20 um of the middle chann
 ``flow/osu_top/pins.tcl`` places ``clk`` and gives every other group its span, and the pin placer orders the pins
 within it.
 
-The north and south ports cross a slice row on M7, 130 um (planned slice) or 137 um from pin to spine. The port
-budgets leave at least 250 ps for that wire, which costs about 15 ps repeated. No repeater can stand over a slice,
-so the port buffer in the spine drives the whole crossing. With the pin placer free along the whole edge, a
-square-slice run placed ``ag_data[76]`` 200 um east of its port register, and the output missed its budget by
-108 ps at placement. With the pins by column no all-gather output missed by more than 13 ps.
+The north and south ports cross a slice row, 130 um (planned slice) or 137 um from pin to spine. The port budgets
+leave at least 250 ps for that wire, which costs about 15 ps repeated. With the pin placer free along the whole
+edge, a square-slice run placed ``ag_data[76]`` 200 um east of its port register, and the output missed its budget
+by 108 ps at placement. With the pins by column no all-gather output missed by more than 13 ps.
 
 In the routed tops the global router did not use M7 over the slices. No guide of the placed top lay inside a slice
 on any layer, and removing every obstruction from the slice's master in a trial session left the router's
-resources per layer unchanged, so the closure does not come from the slice's LEF. The north and
-south ports therefore reach the spine through the channels and the edge strips, where no repeater can stand either.
-On M3 such a crossing ran 130 um beside a slice and broke the slew limit (736 ps at SS). ``flow/osu_top/rows.tcl``
-closes M2 and M3 over the channels and edge strips, so the crossings take M4 to M7. With M2 to M5 closed the router
-fell back on the 2 um fringe that the slice's obstruction leaves along its edges, and the ports missed setup by
-250 ps at global route, so M4 and M5 stay open.
+resources per layer unchanged, so the closure does not come from the slice's LEF. The north and south ports
+therefore reach the spine through the channels and along the edge strips. On M3 such a crossing ran 130 um beside a
+slice and broke the slew limit (736 ps at SS), so ``flow/osu_top/rows.tcl`` closes M2 and M3 over the channels and
+the crossings take M4 to M7. With M2 to M5 closed the router fell back on the 2 um fringe that the slice's
+obstruction leaves along its edges, and the ports missed setup by 250 ps at global route, so M4 and M5 stay open.
+
+With the port buffers in the spine, each port pin drove its whole crossing, and each output buffer drove the pin
+across it. The routed top of the second pass had 935 slew violations at sign-off, nearly all on those nets (worst
+659 ps on ``st_in_data[121]``). The buffers therefore stand in the edge strips beside their pins, where repair can
+size them and repeat the nets behind them. In a trial to global route this left 20 slew violations at SS instead
+of 115 (run record "Top trial: port buffers in the edge strips").
 
 Clocks
 ------
@@ -284,8 +295,8 @@ Placement
 The spine is placed at a target density of 0.55. ORFS repairs setup only after the tree, so the top repairs it
 twice at placement as well, keeping the 20 ps placement margin (``TOP_PLACE_SETUP_MARGIN``): once after the
 resizer's electrical repair (``place_repair.tcl``) and once after legalization (``place_finish.tcl``). The second
-pass matters for the port nets, which cross a slice row with no repeater and lose up to 15 ps when legalization
-moves their drivers. Both passes connect the cells they add to the supplies. The SDC is read again once the tree
+pass matters for the port nets, which cross a slice row and lose up to 15 ps when legalization moves their
+drivers. Both passes connect the cells they add to the supplies. The SDC is read again once the tree
 exists (``post_cts.tcl``), so that the port budgets count from the tree's mean arrival.
 
 Floorplan rules

@@ -109,6 +109,16 @@ Changes after the freeze:
      - the top's clock-tree timing after the change above: setup -52.0 ps at SS from ``st_out_ready`` into
        ``u_egress.g_st_entry[2].u_gate`` and -48.1 ps into ``u_egress.advance_copy`` (run record "Top
        routing: second pass")
+   * - ``rtl/osu_window.v``
+     - reset and step start are folded into both next states of the state-in counters, ``port_valid`` and
+       ``st_in_ready``, so that the take is the last select ahead of each register. Same function: a Yosys
+       equivalence run (``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct``) of the module before and
+       after proved all 2,043 points, and failed on a copy with one next state changed. The run is not kept as
+       a test.
+     - the top's global-route timing: setup -78.7 ps at SS from ``st_in_valid`` into ``u_window.in_left``
+       (run record "Top routing: second pass"), and -100.3 ps in the trial with the port buffers at the pins
+       (run record "Top trial: port buffers in the edge strips"). The path held four gates after the take's
+       fan-out buffers.
 
 .. include:: top.rst
 

@@ -342,6 +342,10 @@ term only matters when a beat is taken in the cycle that retires the step's last
 step has been taken, so ``in_all`` is set and ``st_in_ready`` is low, and no beat can be taken. We believe the
 mutant is equivalent, but this was reasoned and not proven, and no test was added for it.
 
+The second change to the state-in counters (reset and step start folded into both next states) was followed by
+``signoff run signoff/osu_top.toml --only mutants``, which passed with the same six survivors (4, 12, 24, 93, 94 and
+100).
+
 Open points
 -----------
 

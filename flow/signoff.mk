@@ -22,6 +22,7 @@ SIGNOFF_SUMMARY = build/signoff/summary.txt
 
 SIGNOFF_FLOW = slice-final \
 	slice-abstract
+SIGNOFF_TOP_FLOW = $(if $(SIGNOFF_FLOW),top-final)
 SIGNOFF_GATES = SLICE_GRT_GATE=0 TOP_GRT_GATE=0
 
 SIGNOFF_CHECKS = signoff-slice \
@@ -51,10 +52,12 @@ signoff:
 	  status=$$?; echo "$$step $$status" >> $(SIGNOFF_SUMMARY); \
 	  [ $$status -eq 0 ] || { cat $(SIGNOFF_SUMMARY); exit 1; }; \
 	done
-	$(MAKE) --no-print-directory $(SIGNOFF_STEPS)/signoff-slice.status SIGNOFF_RUN_CORES=$(SIGNOFF_SLICE_CORES) & \
-	$(MAKE) --no-print-directory top-final NUM_CORES=$(SIGNOFF_CORES) $(SIGNOFF_GATES) > build/signoff/top-final.log 2>&1; \
-	  status=$$?; wait; echo "top-final $$status" >> $(SIGNOFF_SUMMARY); \
-	  [ $$status -eq 0 ] || { cat $(SIGNOFF_SUMMARY); exit 1; }
+	for step in $(SIGNOFF_TOP_FLOW); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_STEPS)/signoff-slice.status SIGNOFF_RUN_CORES=$(SIGNOFF_SLICE_CORES) & \
+	  $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES) $(SIGNOFF_GATES) > build/signoff/$$step.log 2>&1; \
+	  status=$$?; wait; echo "$$step $$status" >> $(SIGNOFF_SUMMARY); \
+	  [ $$status -eq 0 ] || { cat $(SIGNOFF_SUMMARY); exit 1; }; \
+	done
 	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-checks
 	for step in $(SIGNOFF_CHECKS); do \
 	  if [ -f $(SIGNOFF_STEPS)/$$step.status ]; then \

@@ -126,31 +126,25 @@ module osu_window (
   (* keep *) wire [2:0]  slot_taken = beat_last ? in_slot + 3'd1 : in_slot;
   (* keep *) wire [18:0] left_taken = beat_last ? in_left - 19'd1 : in_left;
 
-  wire [3:0] in_ahead_next = take ? ahead_taken : ahead_idle;
-  wire       in_all_next = take ? all_taken : in_all;
+  // Reset and step start are folded into both next states, so that the take is the last select ahead of every
+  // counter register. With the take ahead of the reset and start logic, the path from st_in_valid missed setup.
+  (* keep *) wire [6:0]  beat_hold = (rst | step_start) ? 7'd0 : in_beat;
+  (* keep *) wire [6:0]  beat_take = (rst | step_start) ? 7'd0 : beat_taken;
+  (* keep *) wire [2:0]  slot_hold = rst ? 3'd0 : step_start ? step_first[2:0] : in_slot;
+  (* keep *) wire [2:0]  slot_take = rst ? 3'd0 : step_start ? step_first[2:0] : slot_taken;
+  (* keep *) wire [3:0]  ahead_hold = (rst | step_start) ? 4'd0 : ahead_idle;
+  (* keep *) wire [3:0]  ahead_take = (rst | step_start) ? 4'd0 : ahead_taken;
+  (* keep *) wire [18:0] left_hold = rst ? 19'd0 : step_start ? step_num : in_left;
+  (* keep *) wire [18:0] left_take = rst ? 19'd0 : step_start ? step_num : left_taken;
+  (* keep *) wire        all_hold = rst | (~step_start & in_all);
+  (* keep *) wire        all_take = rst | (~step_start & all_taken);
 
   always @(posedge clk) begin
-    if (rst) begin
-      in_beat <= 7'd0;
-      in_slot <= 3'd0;
-      in_ahead <= 4'd0;
-      in_left <= 19'd0;
-      in_all <= 1'b1;
-    end else if (step_start) begin
-      in_beat <= 7'd0;
-      in_slot <= step_first[2:0];
-      in_ahead <= 4'd0;
-      in_left <= step_num;
-      in_all <= 1'b0;
-    end else begin
-      in_ahead <= in_ahead_next;
-      in_all <= in_all_next;
-      if (take) begin
-        in_beat <= beat_taken;
-        in_slot <= slot_taken;
-        in_left <= left_taken;
-      end
-    end
+    in_beat <= take ? beat_take : beat_hold;
+    in_slot <= take ? slot_take : slot_hold;
+    in_ahead <= take ? ahead_take : ahead_hold;
+    in_left <= take ? left_take : left_hold;
+    in_all <= take ? all_take : all_hold;
   end
 
   // PORT REGISTER AND WRITE REGISTER
@@ -170,7 +164,6 @@ module osu_window (
   wire write_full_next = write_load | (write_full & ~write_valid);
   wire write_valid_next = write_full_next & slices_ready;
   wire port_held = port_valid & ~write_load;
-  wire port_valid_next = take | port_held;
   wire [9:0] write_addr_next = write_load ? port_addr : write_addr;
   wire open_next = step_start | (win_open & ~(win_retire & (chunks_left == 19'd1)));
   wire write_room = ~write_full_next | write_valid_next;
@@ -180,18 +173,24 @@ module osu_window (
   (* keep *) wire ready_taken = link_active & open_next & ~(~step_start & all_taken) &
                                 ~(~step_start & ahead_taken[3]) & write_room;
 
+  (* keep *) wire valid_hold = ~rst & port_held;
+  (* keep *) wire valid_take = ~rst;
+  (* keep *) wire ready_hold = ~rst & ready_idle;
+  (* keep *) wire ready_take = ~rst & ready_taken;
+
   always @(posedge clk) begin
     if (rst) begin
-      port_valid <= 1'b0;
       write_full <= 1'b0;
       write_valid <= 1'b0;
-      st_in_ready <= 1'b0;
     end else begin
-      port_valid <= port_valid_next;
       write_full <= write_full_next;
       write_valid <= write_valid_next;
-      st_in_ready <= take ? ready_taken : ready_idle;
     end
+  end
+
+  always @(posedge clk) begin
+    port_valid <= take ? valid_take : valid_hold;
+    st_in_ready <= take ? ready_take : ready_hold;
   end
 
   wire port_clk;

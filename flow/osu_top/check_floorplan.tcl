@@ -101,24 +101,37 @@ foreach row [list $south $north] {
     rule row_alignment [expr {[llength $heights] <= 1}] "slices of one row stand at [llength $heights] heights"
 }
 
-# SPINE
-# Rows and standard cells stay between the slice rows, so the channels and edge
-# strips carry routing only.
+# SPINE AND EDGE STRIPS
+# Logic stays between the slice rows, so the channels carry routing only.
+# The north and south edge strips, outside the slice rows, may hold rows
+# with port buffers, repeaters, taps and fill.
+set slice_bottom [$die yMax]
+set slice_top [$die yMin]
+foreach inst $slices {
+    set slice_bottom [expr {min($slice_bottom, [[$inst getBBox] yMin])}]
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+}
+proc placement_zone {box} {
+    global spine_low spine_high slice_bottom slice_top
+    if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high} { return spine }
+    if {[$box yMax] <= $slice_bottom || [$box yMin] >= $slice_top} { return strip }
+    return channel
+}
 set outside {}
 foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} { lappend outside "row [$row getName]" }
+    if {[placement_zone [$row getBBox]] eq "channel"} { lappend outside "row [$row getName]" }
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} { lappend outside [$inst getName] }
+    set zone [placement_zone [$inst getBBox]]
+    if {$zone eq "channel"} { lappend outside [$inst getName] }
+    if {$zone eq "strip" && ![regexp {^(BUF|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend outside [$inst getName] }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 rule spine_only [expr {![llength $outside]}] \
-    [expr {[llength $outside] ? "outside the spine: [first $outside]" : "rows and cells lie within the spine"}]
+    [expr {[llength $outside] ? "logic or rows outside the spine and strips: [first $outside]" : "logic lies within the spine, strips hold buffers only"}]
 set spine_area [expr {$die_width * [um [expr {$spine_high - $spine_low}]]}]
 puts [format "INFO spine %.3f um high, standard cells %.0f um2, %.1f%% of the spine" \
     [um [expr {$spine_high - $spine_low}]] $cell_area [expr {$spine_area > 0 ? 100 * $cell_area / $spine_area : 0}]]

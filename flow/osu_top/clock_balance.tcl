@@ -45,7 +45,11 @@ utl::info FLW 936 "Wide clock branches split: [expr {$split / 2}]"
 # spread over up to 130 um, and their far registers see over 80 ps of clock
 # slew and come 100 ps late, which no hold repair can make up on the scan
 # inputs. A leaf wider than TOP_CLOCK_LEAF_SPAN_UM is split along its longer
-# side in the same way.
+# side at the widest gap between its registers. Splitting at the middle
+# register left a far register with half of a near cluster (139 um, 101 ps
+# of clock slew at TT), and on one placement gave 158 ps of skew at the tree
+# against 133 at the gap. Repeating the split on the new leaves gave 154 ps,
+# so it runs once.
 set leaf_split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
@@ -61,9 +65,18 @@ foreach net [$block getNets] {
     set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $scale}]
     set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $scale}]
     if {max($width, $height) <= $::env(TOP_CLOCK_LEAF_SPAN_UM)} continue
-    set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-    set half [expr {[llength $loads] / 2}]
-    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+        set gap [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    foreach part [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
         insert_buffer -load_pins [lmap load $part {sta::find_pin \

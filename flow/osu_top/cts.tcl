@@ -94,11 +94,10 @@ foreach iterm [concat $slice_pins $gate_pins $free_pins] {
 }
 
 # TRUNK
-# The wire from the pin to the spine crosses the south strip and the west
-# slice column, where there are no rows, so its first buffer stands on the
-# spine's lowest row straight above the pin. From there the trunk rises to
-# the centre line and runs east to the middle, with a buffer at least every
-# TOP_CLOCK_STEP_UM.
+# The first buffer stands on the lowest row straight above the pin, in the
+# south edge strip. From there the trunk rises through the west strip,
+# which has no rows, to the centre line and runs east to the middle, with a
+# buffer at least every TOP_CLOCK_STEP_UM on the row nearest its place.
 set step $::env(TOP_CLOCK_STEP_UM)
 set entry_y [expr {$lowest_row + 0.135}]
 set trunk_length [expr {($centre_y - $entry_y) + ($middle_x - $port_x)}]

@@ -1,63 +1,56 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SPINE ROWS
-# Rows are kept only between the two slice rows, a pin keep-out away from
-# the slices' pin edges. Channels and edge strips get no row and no tap.
-set spine_low 0
-set spine_high [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "osu_slice"} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-        set spine_low [expr {max($spine_low, [$box yMax])}]
-    } else {
-        set spine_high [expr {min($spine_high, [$box yMin])}]
-    }
-}
+# SPINE AND STRIP ROWS
+# Rows are kept between the two slice rows, a pin keep-out away from the
+# slices' pin edges, and in the north and south edge strips, where the port
+# buffers stand beside their pins. Channels get no row and no tap.
+source $::env(TOP_FLOW)/spine.tcl
 set keepout [expr {round($::env(TOP_PIN_KEEPOUT_UM) * $dbu)}]
+set die_low [[$block getDieArea] yMin]
+set die_high [[$block getDieArea] yMax]
 set dropped 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $spine_low + $keepout || [$box yMax] > $spine_high - $keepout} {
+    set in_spine [expr {[$box yMin] >= $spine_low + $keepout && [$box yMax] <= $spine_high - $keepout}]
+    set in_south [expr {[$box yMin] >= $die_low + $keepout && [$box yMax] <= $slice_bottom - $keepout}]
+    set in_north [expr {[$box yMin] >= $slice_top + $keepout && [$box yMax] <= $die_high - $keepout}]
+    if {!$in_spine && !$in_south && !$in_north} {
         odb::dbRow_destroy $row
         incr dropped
     }
 }
-puts "rows: [llength [$block getRows]] spine rows kept, $dropped outside the spine removed"
+puts "rows: [llength [$block getRows]] spine and strip rows kept, $dropped others removed"
 
-# ROUTING-ONLY BANDS
-# Everything south and north of the spine (slices, channels and edge strips)
-# is closed to placement, so the top's cells stay in the spine.
+# PLACEMENT BLOCKAGES
+# Everything south and north of the spine is closed to global placement, so
+# the top's cells stay in the spine. place_repair.tcl opens the edge strips
+# to the port buffers.
 set die [$block getDieArea]
 create_blockage -region [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double($spine_low) / $dbu}]]
 create_blockage -region [list 0 [expr {double($spine_high) / $dbu}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
 # ROUTING BANDS
-# The edge strips and channels have no cells, so a port net crosses them
-# unbuffered from its pin to the spine. The global router keeps every layer
+# The channels have no cells, so a port net runs through them unrepeated
+# between the edge strip and the spine. The global router keeps every layer
 # over a slice closed, M7 too, so that crossing is always through a channel.
 # On M3 it ran 130 um and missed the slew limit, so M2 and M3 are closed
-# outside the spine and the slices and the crossing takes M4 to M7.
-set slice_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "osu_slice"} { lappend slice_boxes [$inst getBBox] }
-}
+# over the channels and the crossing takes M4 to M7.
 set bands {}
 foreach {band_low band_high} [list 0 $spine_low $spine_high [$die yMax]] {
     set slice_low $band_high
     set slice_high $band_low
     set spans {}
-    foreach box $slice_boxes {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "osu_slice"} continue
+        set box [$inst getBBox]
         if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
             set slice_low [expr {min($slice_low, [$box yMin])}]
             set slice_high [expr {max($slice_high, [$box yMax])}]
             lappend spans [list [$box xMin] [$box xMax]]
         }
     }
-    lappend bands [list 0 $band_low [$die xMax] $slice_low]
-    lappend bands [list 0 $slice_high [$die xMax] $band_high]
     set x 0
     foreach span [lsort -integer -index 0 $spans] {
         if {[lindex $span 0] > $x} { lappend bands [list $x $slice_low [lindex $span 0] $slice_high] }

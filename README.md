@@ -81,8 +81,8 @@ The slice count stays at eight, since the flit and beat widths divide evenly onl
   the top reads. `SLICE_GRT_GATE=0` and `TOP_GRT_GATE=0` let detailed routing start from a global route that misses
   its stage margin.
 - `make signoff` builds both levels to GDS, runs `signoff run` on each and every own check, and writes
-  `build/signoff/summary.txt`. It has not run from a clean checkout; its checks ran once with the flow steps left
-  out (`make signoff SIGNOFF_FLOW=`, `runs/signoff_first_pass.rst`).
+  `build/signoff/summary.txt`. It routes both levels even where global route misses its stage margin, and runs the
+  slice's sign-off beside the top's flow. `make signoff SIGNOFF_FLOW=` runs only the checks on an existing build.
 - `make model` runs the Murphi models (needs Debian's `rumur`; not part of CI).
 - `make cases` regenerates the vectors with `tests/gen_cases.py`.
 
