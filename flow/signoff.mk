@@ -87,6 +87,13 @@ $(SIGNOFF_STEPS)/signoff-slice.status: $(SIGNOFF_SLICE_BUILT) $(SIGNOFF_SOURCES)
 
 $(SIGNOFF_STEPS)/signoff-top.status: $(SIGNOFF_STEPS)/signoff-slice.status
 
+# Flat timing and the clock check read the same two sessions, which each
+# would start when run side by side, and their bad cases share one folder.
+# In the first clean run the two checks wrote one log at once, and the clock
+# check stopped on it.
+$(SIGNOFF_STEPS)/clock-check.status: $(SIGNOFF_STEPS)/flat-timing.status
+$(SIGNOFF_STEPS)/clock-check-bad.status: $(SIGNOFF_STEPS)/flat-timing-bad.status
+
 # Each full run writes its figures to runs/signoff.csv, which the next run's
 # record check compares with.
 signoff-slice:

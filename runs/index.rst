@@ -3,7 +3,7 @@ Runs
 
 One line per run that decided something. Timing is at SS (setup) and FF (hold), read by the flow's own reports at
 the stage named, so no figure here is a sign-off figure. The DRC count is the detailed router's own. Sign-off runs
-are recorded in ``runs/signoff_first_pass.rst``.
+are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst`` and ``runs/make_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +273,43 @@ are recorded in ``runs/signoff_first_pass.rst``.
      - 0
      - 0 (router)
      - 45,261 cells, SLVT 6.1%; SIGNOFF FAIL (slack, clocks, electrical open)
+   * - top trial, port buffers in the edge strips (top trial: port buffers in the edge strips)
+     - global route
+     - -100.3
+     - -2,379
+     - +4.6
+     - 0
+     -
+     - 20 slew violations (flow estimate); stopped after global route
+   * - top third trial, strip buffers, gap split and state-in change
+     - global route
+     - -75.3
+     - -321
+     - +3.2
+     - 0
+     -
+     - 26 slew violations (flow estimate); stopped after global route
+   * - clean build, slice (full build and sign-off from a clean checkout)
+     - finish
+     - +2.9
+     - 0
+     - +4.0
+     - 0
+     - 0 (router)
+     - 44,983 cells, SLVT 27.3%; SIGNOFF PASS
+   * - clean build, top, global route
+     - global route
+     - -61.3
+     - -1,317
+     - -34.9
+     - 0
+     -
+     -
+   * - clean build, top, finished with the Vt ECO
+     - finish
+     - -100.9
+     - -4,621
+     - -10.0
+     - 0
+     - 0 (router)
+     - 44,937 cells, SLVT 6.0%; SIGNOFF FAIL (ir failed; slack, clocks, electrical open)

@@ -3,32 +3,32 @@ osu_slice,bench_flit_latency_cycles,26
 osu_slice,bench_steady_end_ns,2429
 osu_slice,bench_steady_start_ns,988.2
 osu_slice,bench_throughput_pct,100
-osu_slice,cell_area_um2,5838.81
+osu_slice,cell_area_um2,5682.23
 osu_slice,core_area_um2,14900.3
 osu_slice,die_area_um2,15973.6
 osu_slice,excepted_endpoints,0
 osu_slice,exceptions,2
-osu_slice,hold_slack_ns,0.005604
+osu_slice,hold_slack_ns,0.003973
 osu_slice,period_ns,0.9375
-osu_slice,power_mw,33.7641
-osu_slice,setup_slack_ns,0.002124
+osu_slice,power_mw,32.8553
+osu_slice,setup_slack_ns,0.002914
 osu_slice,synth_cells,40619
 osu_slice,timed_endpoints,14822
-osu_slice,wire_length_um,201523
+osu_slice,wire_length_um,192506
 osu_top,bench_flit_latency_cycles,26
 osu_top,bench_steady_end_ns,2429
 osu_top,bench_steady_start_ns,988.2
 osu_top,bench_throughput_pct,100
-osu_top,cell_area_um2,7954.53
+osu_top,cell_area_um2,7947.65
 osu_top,core_area_um2,209334
 osu_top,die_area_um2,209334
 osu_top,excepted_endpoints,1560
 osu_top,exceptions,14
-osu_top,hold_slack_ns,-0.002719
+osu_top,hold_slack_ns,-0.022301
 osu_top,max_delays_ns,0.9375
 osu_top,period_ns,0.9375
-osu_top,power_mw,23.2138
-osu_top,setup_slack_ns,-0.067283
+osu_top,power_mw,286.042
+osu_top,setup_slack_ns,-0.100868
 osu_top,synth_cells,35007
 osu_top,timed_endpoints,54138
-osu_top,wire_length_um,884699
+osu_top,wire_length_um,888661

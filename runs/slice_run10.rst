@@ -136,6 +136,6 @@ Run on the finished database of this record:
       M5            19.30        18.57       0.1716       0.1093         8845
 
   Why the nets outside 10% miss was not examined in this pass; the flow keeps the platform's figures.
-- The layout picture ``runs/slice_route.png`` is ``make slice-image SLICE_IMAGE_STAGE=6_final``.
+- The layout picture of this run was ``make slice-image SLICE_IMAGE_STAGE=6_final``; ``runs/slice_route.png`` now shows the clean build of ``runs/make_signoff.rst``.
 
 The sign-off run on this database is recorded in ``runs/signoff_first_pass.rst``.

@@ -98,5 +98,5 @@ need to differ from its net names.
 Picture
 -------
 
-``runs/top_route.png`` is ``make top-image`` on ``6_final.odb``: the eight slices in two rows, the north row
-mirrored, facing the spine.
+The layout picture of this run was ``make top-image`` on ``6_final.odb``: the eight slices in two rows, the north
+row mirrored, facing the spine. ``runs/top_route.png`` now shows the clean build of ``runs/make_signoff.rst``.

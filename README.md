@@ -9,12 +9,14 @@ the flit buffer, the state window, the egress and the APB register file.
 
 ![Routed slice: banks on the west and east edges, pins on the north edge](runs/slice_route.png)
 
-The picture is the finished slice of `runs/slice_run10.rst` (`make slice-image SLICE_IMAGE_STAGE=6_final`). The
-finished top of `runs/top_route2.rst` is `runs/top_route.png` (`make top-image`).
+The picture is the finished slice of the clean build in `runs/make_signoff.rst` (`make slice-image
+SLICE_IMAGE_STAGE=6_final`). The finished top of that build is `runs/top_route.png` (`make top-image`).
 
-**The design is not signed off.** The slice passes sign-off (`SIGNOFF PASS`); the top does not. Both levels are
-routed to GDS, and the second pass (`runs/top_route2.rst`) records the top's sign-off run and its open items, which
-also stand in the table below. The first pass is `runs/signoff_first_pass.rst`.
+**The design is not signed off.** The slice passes sign-off (`SIGNOFF PASS`); the top does not. `make signoff`
+rebuilt both levels to GDS from a clean checkout of commit `2a57745` and ran both sign-off runs and every own check
+(`runs/make_signoff.rst`). Its figures stand in the table below. The top's flow and RTL have changed since, tried
+to global route only (`runs/top_edge_trial.rst`). The earlier passes are `runs/signoff_first_pass.rst` and
+`runs/top_route2.rst`.
 
 The RTL is frozen at commit `2156fc6` (`doc/spec.rst`, "RTL freeze"). Every RTL change after it names its reason
 from a report in the change table there.
@@ -26,18 +28,18 @@ run that made the figure.
 
 | target | result | run |
 | --- | --- | --- |
-| main clock 1.066 GHz (0.9375 ns), slice | WNS +2.1 ps, hold +5.6 ps, routed and extracted after the Vt ECO; sign-off slack passes | `runs/top_route2.rst` (slice ECO), `make slice-timing SLICE_STAGE=6_final.odb` |
-| main clock, top | missed: sign-off setup -67.3 ps at SS (input-port paths, 54 endpoints), hold -2.7 ps at FF; 0 router violations | `runs/top_route2.rst`, `signoff run signoff/osu_top.toml` |
+| main clock 1.066 GHz (0.9375 ns), slice | WNS +2.9 ps, hold +4.0 ps, routed and extracted after the Vt ECO; sign-off slack passes | `runs/make_signoff.rst` |
+| main clock, top | missed: sign-off setup -100.9 ps at SS (input-port paths, 114 endpoints), hold -22.3 ps at SS and -10.0 ps at FF; 0 router violations | `runs/make_signoff.rst` |
 | throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, `make bench` at commit `7cb13f6` |
 | flit latency at most 28 cycles | 26 cycles | bench `test=latency`, as above |
-| SLVT at most 28% of cells | slice 27.9% (13,100 of 46,956); top 6.1% (2,752 of 45,261) | `make vt-check-slice VT_STAGE=6_final`, `make vt-check-top` (second pass) |
-| slice near-square at 54% | 121.8 x 122.3 um core, 58.4% after routing | `make slice-check` on `6_final.odb` |
-| top 3:2, channels at most 12 um | 561.9 x 374.8 um (1.50), channels 11.856 um | `make top-check` |
-| insertion delay at most 600 ps, skew 100 ps | missed: 674.5 ps and 126.4 ps at SS, 461.7 ps and 103.6 ps at FF, flat over both levels | `make clock-check`, `runs/top_route2.rst` |
-| scan chains at most about 1,200 flops | flush PASS: slice 4 x 875; top 44 chains, 40,381 flops, longest 1,089 | `make scan-check-slice`, `make scan-check-top` on the routed levels |
-| static IR drop at most 1% (slice) | passes sign-off's `ir` on the slice | `runs/signoff_first_pass.rst` |
-| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 91.0% of nets within 10%, WNS 18.2 ps apart; top 67.5%, 56.0 ps apart | `make rc-fit-slice`, `make rc-fit-top` (second pass) |
-| sign-off | slice SIGNOFF PASS; top not signed off (electrical, slack, clocks open) | `runs/signoff.csv`, `runs/top_route2.rst` |
+| SLVT at most 28% of cells | slice 27.3% (12,267 of 44,983); top 6.0% (2,708 of 44,937) | `make vt-check-slice`, `make vt-check-top` in `runs/make_signoff.rst` |
+| slice near-square at 54% | 121.8 x 122.3 um core, 55.5% placed | `make slice-check` in `runs/make_signoff.rst` |
+| top 3:2, channels at most 12 um | 560.2 x 373.7 um (1.499), channels 11.856 um | `make top-check` in `runs/make_signoff.rst` |
+| insertion delay at most 600 ps, skew 100 ps | missed: 764.3 ps and 124.1 ps at SS, 529.9 ps and 131.3 ps at FF, flat over both levels | `make clock-check`, `runs/make_signoff.rst` |
+| scan chains at most about 1,200 flops | flush PASS: slice 4 x 875; top 44 chains, 40,381 flops, longest 1,089 | `make scan-check-slice`, `make scan-check-top` in `runs/make_signoff.rst` |
+| static IR drop at most 1% (slice) | passes sign-off's `ir` on the slice; the top misses its 1.5% (2.44%) | `runs/make_signoff.rst` |
+| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 88.2% of nets within 10%, WNS 3.8 ps apart; top 65.6%, 94.4 ps apart | `make rc-fit-slice`, `make rc-fit-top` in `runs/make_signoff.rst` |
+| sign-off | slice SIGNOFF PASS; top SIGNOFF FAIL (ir failed; slack, clocks, electrical open) | `runs/signoff.csv`, `runs/make_signoff.rst` |
 
 ## Size
 
@@ -97,21 +99,22 @@ models.
 
 The rows of `signoff/pending`, each with its figure:
 
-- `osu_top:electrical`: 935 pins over the 320 ps slew limit at SS, worst input435/A at 659 ps (st_in_data[121], 114 um of M2 and 129 um of M3 along a slice's edge fringe, unbuffered), on the routed top
-- `osu_top:slack`: setup -67.3 ps at SS from grad_data[146] into u_ingress.port_data[146] (54 endpoints, input-port paths and the state-in counters u_window.in_left); output setup -7.7 ps on ag_data[96]; hold -2.7 ps at FF on 6 endpoints (u_ingress.port_data to g_entry[0].entry_data)
-- `osu_top:clocks`: clock slew 100.9 ps at TT on 26 of 12,390 register clock pins (u_window.write_data[411]), over 60 ps, on the routed top
-- `insertion-delay`: 674.5 ps at SS (u_slice_5 g_cfg[4].value[4]), over the 600 ps limit, by flat timing of both levels; 461.7 ps at FF
-- `skew`: 126.4 ps at SS and 103.6 ps at FF over 40,013 register clock pins of both levels, over the 100 ps limit, by flat timing
-- `flat-timing`: flat timing of both levels: setup WNS -100.9 ps at SS (142 endpoints), hold WNS -16.1 ps at FF (46 endpoints)
-- `rc-fit`: slice: 91.0% of nets within 10%, WNS 18.2 ps apart; top: 67.5% of nets within 10%, WNS 56.0 ps apart; all over their limits
-- `margin-check`: slice global route -102.7 ps against -19 (run 10 flow); top clock tree -47.3 and global route -78.7 against -28 and -19
+- `osu_top:electrical`: 985 pins over the 320 ps slew limit at SS, worst input153/A at 597 ps (392 at output buffers, 282 at input buffers, 166 at hold buffers, mostly on port nets across a slice row); port_buffers: scan_out[33] meets logic with no buffer; clean build of runs/make_signoff.rst
+- `osu_top:slack`: setup -100.9 ps at SS from grad_data[152] into u_ingress.port_data[152] (114 endpoints, input-port paths); hold -22.3 ps at SS from scan_in[37] into u_egress.st_port[405] SI, -10.0 ps at FF from grad_data[120] (21 endpoints); clean build of runs/make_signoff.rst
+- `osu_top:clocks`: clock slew 75.6 ps at TT on 23 of 12,390 register clock pins (u_egress.pack_high[0]), over 60 ps; clean build of runs/make_signoff.rst
+- `osu_top:ir`: static drop 2.44% on VDD (17.1 mV in u_slice_6) and 2.40% on VSS, over 1.5%, with the slices' 263 mW drawn through the top's M7 straps; clean build of runs/make_signoff.rst
+- `insertion-delay`: 764.3 ps at SS (u_slice_5 SRAM clock pin), over the 600 ps limit, by flat timing of both levels; the slice's own latency is 320 to 416 ps in this build
+- `skew`: 124.1 ps at SS over 40,013 register and SRAM clock pins of both levels, over the 100 ps limit, by flat timing
+- `flat-timing`: flat timing of both levels: setup WNS -110.5 ps at SS, hold WNS -10.3 ps at FF (run again after the checks raced)
+- `rc-fit`: slice: 88.2% of nets within 10% (WNS 3.8 ps apart, within 15); top: 65.6% of nets within 10%, WNS 94.4 ps apart
+- `margin-check`: slice global route -27.5 ps against -19; top clock tree -56.7 and global route -61.3 against -28 and -19
 
 Also open:
 
-- The slice's databases of run 10 came from the flow before the SLVT recovery was corrected (`runs/slice_run10.rst`);
-  a rebuild on the committed flow differs from them from placement on.
-- `make signoff` has not run from a clean checkout. It ran with the flow steps left out (`SIGNOFF_FLOW=`) on the
-  databases of `runs/top_route2.rst`.
-- The top's port nets still cross the channels unbuffered. The global router uses the 2 um fringe along each
-  slice's edges, which the routing bands do not close (`doc/floorplan.rst`).
+- The top's flow now puts the port buffers in the edge strips, splits wide clock leaves at their widest gap, and
+  the state-in counters take `st_in_valid` as their last select. These ran to global route only
+  (`runs/top_edge_trial.rst`: setup -75.3 ps, TNS -321 ps, hold +3.2 ps, 26 estimated slew violations). The
+  remaining class there is `st_out_ready` into the state-out port's clock gate, which is clocked 352 ps before
+  the port budget's reference register.
+- The top's IR drop with the slices' current has not been analysed (`runs/make_signoff.rst`).
 - Mutant survivors that no port test reaches are listed in `doc/verification.rst`.
