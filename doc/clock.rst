@@ -64,10 +64,16 @@ the trunk nets to M6 and M7.
 Spine registers
 ---------------
 
-The root buffer at the middle also drives two taps. One feeds the 30 clock gates and the other the 2,348 registers
-that no gate drives. The tree builder is given only the two tap nets, the 30 gated nets and ``pclk``
-(``-clk_nets``), so it leaves the trunk alone. The spine's trees use ``BUFx12f_ASAP7_75t_L``
-(``TOP_CLOCK_TREE_CELL``).
+The spine is fed from the four column buffers of the H-tree, not from the middle, so that no tree below a tap
+spans more than a quarter of the spine. Each quarter (the registers nearest one column) has three taps beside
+its column buffer: one for the registers that no gate drives, and two for the clock gates west and east of the
+column. A clock gate's registers are first halved along the longer side of their bounding box, at the median,
+until each part spans at most ``TOP_CLOCK_GATE_SPAN_UM`` (60 um) or holds fewer than twice
+``TOP_CLOCK_GATE_MIN_SINKS`` (16) registers. The largest part keeps the gate; every other part gets a copy of the
+gate with the same enable and test inputs. Each gate stands at the middle of its registers and hangs on the gate
+tap of its side of its quarter. On the placement of ``runs/closure_build.rst`` this made 324 gates of the 31
+(``FLW 930``). The tree builder is given only the tap nets, the gated nets and ``pclk`` (``-clk_nets``), so it
+leaves the trunk alone. The spine's trees use ``BUFx12f_ASAP7_75t_L`` (``TOP_CLOCK_TREE_CELL``).
 
 The slice's Liberty view carries its internal clock latency only when it is written from the slice's tree database.
 Its clock pin then gives the earliest and the latest arrival at the slice's registers (``min_clock_tree_path`` and
@@ -85,8 +91,9 @@ the mean late arrival at the eight slice pins plus that latency. ``clock_balance
   Otherwise a delay put ahead of the parent delays a leaf below it that was already padded.
 - The target is raised to the latest leaf before any delay, if that leaf comes later (FLW 938). The slices then
   come early by the difference.
-- The free tap and the gate tap are delayed together only as far as the latest leaf of their groups allows, and
-  each clock gate is then clocked later by whole delay buffers, up to its own latest leaf.
+- Each tap is delayed only as far as the latest leaf of its groups allows, and each clock gate is then clocked
+  later by whole delay buffers, up to its own latest leaf. A tap gets a first delay buffer only when its latest
+  leaf is more than 20 ps short of the target, since one buffer adds about 25 ps.
 - Every leaf is padded to the one target, from the root down, counting the delay already put above it, and a
   second pass catches the leaves that the first one missed. Each delay buffer stands on the cell it drives, so
   that it does not drive the branch wire.
@@ -142,12 +149,12 @@ SS, about half the skew limit, and the top's trunk may spend 320 ps to the slice
 limit left for routing and extraction.
 
 The spine's registers must come within the slices' window, at 522 ps at SS in the build of
-``runs/closure_build.rst``. They do not: the spine's tree below the trunk's end (199.4 ps at the middle of the
-spine) reaches its latest register, before any delay buffer, at 626.9 ps, so ``clock_balance.tcl`` moved the
-target there (FLW 938) and the spine comes about 100 ps after the slices. The tree covers 235 um on either side of
-the middle, in LVT buffers, with a gated tree below each clock gate. Feeding the spine from the four column
-buffers of the H-tree (305 ps) instead of the middle, so that each tree covers one column, and building it in the
-trunk's SLVT buffers, are the next changes. Neither has been run.
+``runs/closure_build.rst``. They did not: fed from the middle of the spine (199.4 ps), the spine's tree reached its
+latest register, before any delay buffer, at 626.9 ps, so ``clock_balance.tcl`` moved the target there (FLW 938)
+and the spine came about 100 ps after the slices. Three trials on that build's placement (``runs/top_spine_feed.rst``)
+led to the feed above: from the column buffers (305 ps) with one copy of a gate per quarter the latest leaf came
+at 607.1 ps; with the gates' registers halved down to 60 um it came at 585.2 ps, behind a gate tap whose tree to
+about 80 gates took four levels; with two gate taps a quarter it came at 569.8 ps, against a target of 527.2 ps.
 
 Results
 -------

@@ -353,3 +353,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - 1.20% VDD, 1.09% VSS (estimate; 2.44%, 2.40% before)
+   * - top spine feed trials 1 to 3 (``runs/top_spine_feed.rst``)
+     - clock tree, on the closure build's placement
+     - -80.6
+     - -10,984
+     -
+     -
+     -
+     - latest spine leaf 569.8 ps before delays (626.9 before)

@@ -1,6 +1,6 @@
 # ORFS sources this file inside a procedure, so the procedures below share
 # these through the global scope.
-global block groups delay_cell delay_count
+global block groups delay_cell delay_count target
 set block [ord::get_db_block]
 set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
 set_cmd_units -time ps
@@ -201,8 +201,23 @@ foreach name [list clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_trunk_3 clk_trunk_4 c
 utl::info FLW 935 "Trunk buffer outputs (late, ps): [join $stages {, }]"
 
 # REGISTER GROUPS
-set groups [dict create free [clock_sinks [$block findNet clk_spine_free]]]
-set gates [clock_sinks [$block findNet clk_spine_gates]]
+# One free group for each quarter's free tap; the gates of each quarter's
+# gate tap, each with its own group.
+set groups [dict create]
+set gates {}
+set quarter_gates [dict create]
+for {set index 0} {$index < 8} {incr index} {
+    set net [$block findNet clk_spine_free_$index]
+    if {$net ne "NULL"} {
+        dict set groups free_$index [clock_sinks $net]
+    }
+    set net [$block findNet clk_spine_gates_$index]
+    if {$net ne "NULL"} {
+        set members [clock_sinks $net]
+        dict set quarter_gates $index [lmap iterm $members {[$iterm getInst] getName}]
+        lappend gates {*}$members
+    }
+}
 foreach iterm $gates {
     set gate [[$iterm getInst] getName]
     dict set groups $gate [clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
@@ -262,43 +277,43 @@ if {$latest > $target} {
     set target $latest
 }
 
-# FREE TAP
-# The tap delays the free registers as one, as far as their latest leaf
-# allows. The leaves take the rest of the way one by one.
-set added 0
-set step 0.0
-set latest [dict get $latest_leaves free]
-while {$target - $latest > max($step, 1.0) && $added < 40} {
-    insert_buffer -net clk_spine_free -buffer_cell $delay_cell \
-        -buffer_name clk_spine_free_delay_$added -net_name clk_spine_free_delay_$added
-    estimate_parasitics -placement
-    set later [latest_leaf free]
-    set step [expr {$later - $latest}]
-    set latest $later
-    incr added
+# FREE TAPS
+# Each quarter's free tap delays its registers as one, as far as their latest
+# leaf allows. The leaves take the rest of the way one by one.
+proc pad_tap {net_name latest_proc} {
+    # Until a buffer has been measured, one is assumed to add 20 ps, so that
+    # a tap within that of the target is left alone: a first buffer added on
+    # any gap took two gate taps 23 ps past the target.
+    set added 0
+    set step 20.0
+    set latest [uplevel #0 $latest_proc]
+    while {$::target - $latest > max($step, 1.0) && $added < 40} {
+        insert_buffer -net $net_name -buffer_cell $::delay_cell \
+            -buffer_name ${net_name}_delay_$added -net_name ${net_name}_delay_$added
+        estimate_parasitics -placement
+        set later [uplevel #0 $latest_proc]
+        set step [expr {$later - $latest}]
+        set latest $later
+        incr added
+    }
+    return [list $added $latest]
 }
-utl::info FLW 932 [format "Free tap: %d delay buffers, latest free leaf %.1f ps" $added $latest]
+for {set index 0} {$index < 8} {incr index} {
+    if {![dict exists $groups free_$index]} continue
+    lassign [pad_tap clk_spine_free_$index [list latest_leaf free_$index]] added latest
+    utl::info FLW 932 [format "Free tap %d: %d delay buffers, latest free leaf %.1f ps" $index $added $latest]
+}
 
-# GATE TAP
-# Likewise the gate tap delays every gate, as far as the latest gated leaf
-# allows.
-set gate_names [dict keys [dict remove $groups free]]
+# GATE TAPS
+# Likewise each quarter's gate tap delays its gates, as far as their latest
+# gated leaf allows.
 proc latest_gated {names} {
     return [tcl::mathfunc::max {*}[lmap name $names { latest_leaf $name }]]
 }
-set added 0
-set step 0.0
-set latest [latest_gated $gate_names]
-while {$target - $latest > max($step, 1.0) && $added < 40} {
-    insert_buffer -net clk_spine_gates -buffer_cell $delay_cell \
-        -buffer_name clk_spine_gates_delay_$added -net_name clk_spine_gates_delay_$added
-    estimate_parasitics -placement
-    set later [latest_gated $gate_names]
-    set step [expr {$later - $latest}]
-    set latest $later
-    incr added
+dict for {index names} $quarter_gates {
+    lassign [pad_tap clk_spine_gates_$index [list latest_gated $names]] added latest
+    utl::info FLW 933 [format "Gate tap %d: %d delay buffers, latest gated leaf %.1f ps" $index $added $latest]
 }
-utl::info FLW 933 [format "Gate tap: %d delay buffers, latest gated leaf %.1f ps" $added $latest]
 
 # CLOCK GATES
 # Each gate is then clocked later by whole buffers, up to its own latest leaf.

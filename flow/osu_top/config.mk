@@ -112,6 +112,10 @@ export TOP_CLOCK_TREE_CELL = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export TOP_CLOCK_BRANCH_SPAN_UM = 60
 export TOP_CLOCK_LEAF_SPAN_UM = 40
+# A clock gate's registers are split into parts no wider than the span, of
+# no fewer than the minimum count, each behind a copy of the gate (cts.tcl).
+export TOP_CLOCK_GATE_SPAN_UM = 60
+export TOP_CLOCK_GATE_MIN_SINKS = 16
 # The slice's mean latency from its clock pin to its registers at SS. Left
 # empty, it is read from the slice's slow view (slice_latency.tcl).
 export TOP_SLICE_LATENCY_PS ?=

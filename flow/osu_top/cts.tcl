@@ -1,6 +1,6 @@
 # ORFS sources this file inside a procedure, so the procedures below share
 # these through the global scope.
-global block dbu buffer_master
+global block dbu buffer_master column_xs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(TOP_CLOCK_TRUNK_CELL)]
@@ -135,18 +135,150 @@ foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
     }
 }
 
-# SPINE TAPS
-# The spine's registers are fed from the middle through two taps, one for the
-# clock gates and one for the free registers, so that each group can be
-# delayed on its own after the tree is built.
-set gate_net [tree_buffer clk_spine_gates $middle_x [expr {$centre_y - 1.0}] $root_net]
-set free_net [tree_buffer clk_spine_free $middle_x [expr {$centre_y + 1.0}] $root_net]
+# SPINE QUARTERS
+# The spine is fed from the four column buffers, each quarter of it (the
+# registers nearest one column) through taps of its own, two for the clock
+# gates and one for the free registers, so that each group can be delayed on
+# its own after the tree is built. Fed from the middle, one tree
+# spanned the whole spine behind each gate: the latest leaf came 627 ps
+# after the pin against a 522 ps target (runs/closure_build.rst).
+proc quarter_of {x} {
+    set best 0
+    set distance 1e12
+    foreach column_x $::column_xs {
+        if {abs($column_x - $x) < $distance} {
+            set distance [expr {abs($column_x - $x)}]
+            set best [lsearch -exact $::column_xs $column_x]
+        }
+    }
+    return $best
+}
+
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $iterms]}]
+        set y [expr {$y + $pin_y / [llength $iterms]}]
+    }
+    return [list $x $y]
+}
+
+# Moves a cell to (x, y) on the row there; detailed placement legalises it
+# after the tree.
+proc place_at {inst x y} {
+    set row [row_at $y]
+    set site [um [[$row getSite] getWidth]]
+    set left [expr {round(($x - [um [[$inst getMaster] getWidth]] / 2) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {round($left * $::dbu)}] [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+}
+
+# GATE COPIES
+# A gate's registers are halved along the longer side of their bounding box,
+# at the median, until each part spans at most TOP_CLOCK_GATE_SPAN_UM or has
+# fewer than twice TOP_CLOCK_GATE_MIN_SINKS registers. The largest part keeps
+# the gate and every other part gets a copy with the same enable and test
+# inputs. Each gate stands at the middle of its registers and is clocked from
+# the gate tap of the quarter that holds that middle. Split by quarter alone,
+# a gate's tree still spanned 100 um by 69 and came 100 ps after the others.
+proc bisect {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [pin_location $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $::env(TOP_CLOCK_GATE_SPAN_UM) ||
+        [llength $sinks] < 2 * $::env(TOP_CLOCK_GATE_MIN_SINKS)} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -real -index 0 [lmap sink $sinks {list [lindex [pin_location $sink] $axis] $sink}]]
+    set half [expr {[llength $order] / 2}]
+    set low [lmap entry [lrange $order 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $order $half end] {lindex $entry 1}]
+    return [concat [bisect $low] [bisect $high]]
+}
+
+set quarter_gates [dict create]
+set copies 0
 foreach iterm $gate_pins {
-    $iterm connect $gate_net
+    set inst [$iterm getInst]
+    set gclk [$inst findITerm GCLK]
+    set sinks {}
+    foreach sink [[$gclk getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            lappend sinks $sink
+        }
+    }
+    set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [bisect $sinks]]
+    set part_index 0
+    foreach members $parts {
+        if {$part_index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_c$part_index"]
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {[$pin isOutputSignal] || $net eq "NULL"} continue
+                [$gate findITerm [[$pin getMTerm] getName]] connect $net
+            }
+            set net [odb::dbNet_create $block "[[$gclk getNet] getName]_c$part_index"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $members {
+                $sink disconnect
+                $sink connect $net
+            }
+            incr copies
+        }
+        lassign [centroid $members] x y
+        place_at $gate $x $y
+        set quarter [quarter_of $x]
+        set side [expr {$x < [lindex $::column_xs $quarter] ? 0 : 1}]
+        dict lappend quarter_gates [expr {2 * $quarter + $side}] [$gate findITerm CLK]
+        incr part_index
+    }
 }
+
+set quarter_free [dict create]
 foreach iterm $free_pins {
-    $iterm connect $free_net
+    dict lappend quarter_free [quarter_of [lindex [pin_location $iterm] 0]] $iterm
 }
+
+# Each quarter has two gate taps, one for the gates west of its column and
+# one for those east of it, since one tap's tree to about 80 gates took four
+# levels of buffers.
+set tap_nets {}
+for {set index 0} {$index < 4} {incr index} {
+    set column_x [lindex $column_xs $index]
+    set column_net [$block findNet clk_htree_column_$index]
+    foreach side {0 1} {
+        set tap [expr {2 * $index + $side}]
+        if {[dict exists $quarter_gates $tap]} {
+            set net [tree_buffer clk_spine_gates_$tap [expr {$column_x + 2.0 * $side - 1.0}] \
+                [expr {$centre_y - 1.0}] $column_net]
+            foreach iterm [dict get $quarter_gates $tap] {
+                $iterm connect $net
+            }
+            lappend tap_nets $net
+        }
+    }
+    if {[dict exists $quarter_free $index]} {
+        set net [tree_buffer clk_spine_free_$index $column_x [expr {$centre_y + 1.0}] $column_net]
+        foreach iterm [dict get $quarter_free $index] {
+            $iterm connect $net
+        }
+        lappend tap_nets $net
+    }
+}
+set gate_pins [concat {*}[dict values $quarter_gates]]
 
 # The trunk and H-tree are complete as placed, so no later repair may buffer them.
 foreach net [$block getNets] {
@@ -179,7 +311,7 @@ foreach net [$block getNets] {
 # Only the spine's nets get a tree from the builder. Every gated net is listed,
 # because a gated net left out of -clk_nets gets no tree at all. The builder
 # splits the list on spaces, so it is passed as a plain string.
-set clock_nets [list [$gate_net getName] [$free_net getName] pclk]
+set clock_nets [concat [lmap net $tap_nets {$net getName}] pclk]
 foreach iterm $gate_pins {
     lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
@@ -200,4 +332,4 @@ set_wire_rc -clock -layers {M6 M7}
 
 utl::info FLW 930 "Clock trunk: [expr {$segments + 1}] buffers over [format %.1f $trunk_length] um\
     from the first row, H-tree to [llength $slice_pins] slices, [llength $gate_pins] gates and\
-    [llength $free_pins] free registers on the spine taps."
+    [llength $free_pins] free registers on the spine taps of four quarters, $copies gate copies."
