@@ -68,6 +68,18 @@ The gate copies move the gate away from its enable logic. The tree repair's firs
 -578.8 ps on a copy's enable (``u_ingress.g_entry[3].u_icg.u_icg_q2/ENA``), against -209.5 ps in the closure
 build, and ended within 3 ps of the closure build's WNS.
 
+Global route
+------------
+
+Trial 3's database did not route globally as the closure build's did. The closure build cleared its overflow
+in 10 extra iterations; trial 3 was still overflowed after 30, and the router then disabled the non-default rule
+of 14 nets (``GRT-0273``) and started again. Every overflowed cell of its congestion report after 25 iterations
+carried usage 200 against a capacity of 14 to 22, each from one or two nets, and every such net carried a rule:
+the root nets of the gated trees (``clknet_0_*``, the gates' output nets) and the delay-buffer nets inserted on
+them. The tree builder gives each tree's root its own rule (338 rules against 35 in the closure build), and the
+gate copies put up to four gates and their root buffers within 2 um. The spine's trees span at most 60 um, so
+the flow now builds them with ``-apply_ndr none``. The trunk and H-tree keep their own double-width rule.
+
 Result
 ------
 

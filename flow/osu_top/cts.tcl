@@ -315,7 +315,11 @@ set clock_nets [concat [lmap net $tap_nets {$net getName}] pclk]
 foreach iterm $gate_pins {
     lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-set tree_args [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(TOP_CLOCK_TREE_CELL) \
+# The builder gives each tree's root net a non-default rule of its own. With a
+# copy of each gate per part, that made 338 rules, and global routing could
+# not clear the overflow where four gate copies and their root buffers stood
+# together; the spine's trees span at most 60 um, so none gets one.
+set tree_args [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list $::env(TOP_CLOCK_TREE_CELL) \
     -clk_nets [join $clock_nets " "]]
 if {[info exists ::env(CTS_CLUSTER_SIZE)]} {
     lappend tree_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
