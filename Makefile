@@ -28,6 +28,7 @@ include tests/formal.mk
 include flow/checks/checks.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/release.mk
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -89,6 +89,9 @@ The slice count stays at eight, since the flit and beat widths divide evenly onl
 - `make handoff` writes the hand-off views of both levels from their final databases into `build/handoff`: GDS,
   LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode and the extracted timing reports, with a
   `MANIFEST`. `make signoff` runs it last.
+- `make release`, after `make signoff` on a clean checkout, runs `signoff run --release` on both levels side by
+  side, each into its own folder under `build/release`, and fails unless both give `SIGNOFF PASS`. It has not been
+  run yet.
 - `make model` runs the Murphi models (needs Debian's `rumur`; not part of CI).
 - `make cases` regenerates the vectors with `tests/gen_cases.py`.
 
