@@ -73,7 +73,10 @@ until each part spans at most ``TOP_CLOCK_GATE_SPAN_UM`` (60 um) or holds fewer 
 gate with the same enable and test inputs. Each gate stands at the middle of its registers and hangs on the gate
 tap of its side of its quarter. On the placement of ``runs/closure_build.rst`` this made 324 gates of the 31
 (``FLW 930``). The tree builder is given only the tap nets, the gated nets and ``pclk`` (``-clk_nets``), so it
-leaves the trunk alone. The spine's trees use ``BUFx12f_ASAP7_75t_L`` (``TOP_CLOCK_TREE_CELL``).
+leaves the trunk alone. The spine's trees use ``BUFx12f_ASAP7_75t_L`` (``TOP_CLOCK_TREE_CELL``). They are built without the
+builder's non-default rule on each tree's root (``-apply_ndr none``): with one rule for each of the 338 roots,
+global route could not clear its overflow where gate copies stood together (``runs/top_spine_feed.rst``). The
+trunk and the H-tree keep their own double-width rule.
 
 The slice's Liberty view carries its internal clock latency only when it is written from the slice's tree database.
 Its clock pin then gives the earliest and the latest arrival at the slice's registers (``min_clock_tree_path`` and

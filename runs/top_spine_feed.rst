@@ -80,10 +80,40 @@ them. The tree builder gives each tree's root its own rule (338 rules against 35
 gate copies put up to four gates and their root buffers within 2 um. The spine's trees span at most 60 um, so
 the flow now builds them with ``-apply_ndr none``. The trunk and H-tree keep their own double-width rule.
 
+Trial 4 repeated trial 3 with ``-apply_ndr none`` (commit 2364c1d) and went on to global route (``do-grt``). Its
+tree stage gave the same balance and repair as trial 3, and global route cleared its overflow in 10 extra
+iterations, as the closure build's did. The flow's stage report (``stage_timing.tcl``) on its global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - global route, estimated parasitics
+     - closure build
+     - trial 4
+   * - setup WNS, TNS at SS
+     - -94.5 ps, -42,330 ps
+     - -92.0 ps, -30,644 ps
+   * - hold WNS at FF
+     - +4.4 ps
+     - +5.0 ps
+   * - slice clock pins at SS
+     - 324.6 to 335.8 ps
+     - 323.5 to 335.5 ps
+   * - spine registers at SS
+     - 623.2 to 677.0 ps, mean 646.2
+     - 561.9 to 605.5 ps, mean 583.1
+   * - both levels at SS, with the slice view's 174.8 to 224.3 ps
+     - insertion 677.0 ps, skew 177.6 ps
+     - insertion 605.5 ps, skew 107.2 ps
+   * - spine registers at FF
+     - 392.8 to 449.8 ps
+     - 365.3 to 403.7 ps
+
 Result
 ------
 
-Trial 3 reached the closest target and the best repair: WNS -80.6 ps and TNS -10.98 ns after the tree, against
+Trials 3 and 4 reached the closest target and the best repair: WNS -80.6 ps and TNS -10.98 ns after the tree, against
 -85.8 ps and -11.43 ns in the closure build, with the state-out port (``u_egress.st_port``) still the worst
-endpoint. Its feed is the flow's (``flow/osu_top/cts.tcl``, ``TOP_CLOCK_GATE_SPAN_UM`` = 60,
-``TOP_CLOCK_GATE_MIN_SINKS`` = 16). Its figures after routing come from the next full build.
+endpoint. Their feed is the flow's (``flow/osu_top/cts.tcl``, ``TOP_CLOCK_GATE_SPAN_UM`` = 60,
+``TOP_CLOCK_GATE_MIN_SINKS`` = 16, ``-apply_ndr none``). Its figures after routing are in ``runs/spine_build.rst``.
