@@ -203,8 +203,10 @@ insertion and 124.1 ps of skew by flat timing.
 Open items
 ----------
 
-- The spine's own tree is about 100 ps too deep for the slices' window (above). Every port path also loses about
-  60 ps to the 5% derates on a 620 ps tree, since the budget counts from a register at the mean arrival.
+- Fed from the columns, the spine's latest leaf comes at 569.8 ps before delays, still 43 ps after the slices'
+  target (527.2 ps), and the flat clock check passes at 573.0 ps of insertion and 73.3 ps of skew at SS
+  (``runs/spine_build.rst``). Every port path still loses about 55 ps to the 5% derates on a 570 ps tree, since
+  the budget counts from a register at the mean arrival.
 - The trunk nets now carry a double-width rule, and the top's clock nets above the leaves are held to M6 and M7
   (``flow/kit/make_kit.tcl``). Their effect on the extracted trunk is not measured yet.
 - Clock-pin slew at TT reached 62.2 ps on 21 register pins of the ``dispatch_icg``, ``pack_high``, ``pack_low``

@@ -361,3 +361,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - latest spine leaf 569.8 ps before delays (626.9 before)
+   * - top with the spine fed from the columns (``runs/spine_build.rst``)
+     - extracted, sign-off
+     - -90.7
+     - -30,933
+     - +2.1
+     - 0
+     - 0
+     - clock check PASS (573.0 ps, skew 73.3 ps at SS); IR 1.09%; SIGNOFF open on slack and electrical

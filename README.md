@@ -9,14 +9,16 @@ the flit buffer, the state window, the egress and the APB register file.
 
 ![Routed top with its eight slices](runs/top_route.png)
 
-The picture is the finished top of the clean build in `runs/make_signoff.rst` (`make top-image`), with the eight
-slices in two rows and the spine between them. The finished slice of that build is `runs/slice_route.png`.
+The picture is the finished top of `runs/spine_build.rst` (`make top-image`), with the eight slices in two rows
+and the spine between them. The finished slice of that build is `runs/slice_route.png`.
 
 **The design is not signed off.** The slice passes sign-off (`SIGNOFF PASS`); the top does not. `make signoff`
 rebuilt both levels to GDS from a clean checkout of commit `2a57745` and ran both sign-off runs and every own check
 (`runs/make_signoff.rst`); its top figures stand in the table below. The closure build of `runs/closure_build.rst`
-then rebuilt the slice at the fixed thread count with its new clock tree (`SIGNOFF PASS` again) and took the
-top to GDS and sign-off on it (`SIGNOFF OPEN`). The top's power grid has changed since (`runs/top_ir.rst`) and has not been built.
+then rebuilt the slice at the fixed thread count with its new clock tree (`SIGNOFF PASS` again). The top was then
+built again on that slice at commit 2364c1d (`runs/spine_build.rst`), with its spine fed from the H-tree's columns
+and the new power grid: its sign-off leaves only `slack` and `electrical` open, and the clock check passes. Neither
+build was made from a clean checkout, and release 1.0 has not been run.
 
 The RTL is frozen at commit `2156fc6` (`doc/spec.rst`, "RTL freeze"). Every RTL change after it names its reason
 from a report in the change table there.
@@ -29,18 +31,18 @@ run that made the figure.
 | target | result | run |
 | --- | --- | --- |
 | main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO | `runs/closure_build.rst` (commit 69e999f) |
-| main clock, top | missed: sign-off setup -111.6 ps at SS (st_out_ready into the state-out port register, 621 endpoints), hold -0.7 ps at TT; flat timing -58.6 ps, hold -7.3 ps at FF | `runs/closure_build.rst` |
+| main clock, top | missed: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF | `runs/spine_build.rst` (commit 2364c1d) |
 | throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, sign-off's bench in `runs/closure_build.rst` |
 | flit latency at most 28 cycles | 26 cycles | bench `test=latency`, as above |
-| SLVT at most 28% of cells | slice 27.29%; top 6.0% (2,708 of 44,937) | `make vt-check-slice` in `runs/closure_build.rst`; `make vt-check-top` in `runs/make_signoff.rst` |
+| SLVT at most 28% of cells | slice 27.29%; top 6.74% | `make vt-check-slice` in `runs/closure_build.rst`; `make vt-check-top` in `runs/spine_build.rst` |
 | slice near-square at 54%, die at most 16,500 um2 | 55.1% placed, die 15,974 um2 | `make slice-check`, sign-off in `runs/closure_build.rst` |
-| top 3:2, channels at most 12 um, die at most 217,000 um2 | 560.2 x 373.7 um (1.499, 209,334 um2), channels 11.856 um | `make top-check` in `runs/make_signoff.rst` |
-| insertion delay at most 600 ps, skew 100 ps | missed at SS: 631.5 ps and 142.0 ps; met at FF: 406.0 ps and 71.7 ps (flat timing of both levels; 764.3 and 124.1 ps at SS in the clean build) | `make clock-check` in `runs/closure_build.rst` |
-| scan chains at most about 1,200 flops | flush PASS: slice 4 chains, 3,500 flops; top 44 chains, longest 1,089 | `make scan-check-slice` in `runs/closure_build.rst`; `make scan-check-top` in `runs/make_signoff.rst` |
-| static IR drop, 1% slice and 1.5% top | slice passes sign-off's `ir`; top 2.37% at sign-off on the old grid, 1.20% estimated on the new grid | `runs/closure_build.rst`, `runs/top_ir.rst` |
-| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 88.3% of nets within 10%, WNS 5.4 ps apart; top on the platform's figures, 54.8%, 43.8 ps apart | `make rc-fit-slice` in `runs/closure_build.rst`; `doc/timing_checks.rst` |
-| stage margins (slice 0/0/0, top 105/30/25 ps) | missed: slice tree -9.7 and global route -3.4 ps; top -5.1, -86.9, -94.5 ps | `runs/closure_build.rst` |
-| sign-off | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, slack, clocks, electrical open; DRC and LVS pass) | `runs/signoff.csv`, `runs/closure_build.rst` |
+| top 3:2, channels at most 12 um, die at most 217,000 um2 | 560.2 x 373.7 um (1.499, 209,334 um2), channels 11.856 um | `make top-check` in `runs/spine_build.rst` |
+| insertion delay at most 600 ps, skew 100 ps | met: 573.0 ps and 73.3 ps at SS, 390.9 ps and 50.7 ps at FF (flat timing of both levels; 631.5 and 142.0 ps at SS in the closure build) | `make clock-check` in `runs/spine_build.rst` |
+| scan chains at most about 1,200 flops | flush PASS: slice 4 chains, 3,500 flops; top 44 chains, 40,919 flops | `make scan-check-slice` in `runs/closure_build.rst`; `make scan-check-top` in `runs/spine_build.rst` |
+| static IR drop, 1% slice and 1.5% top | slice passes sign-off's `ir`; top 1.09% VDD, 1.07% VSS at sign-off on the new grid | `runs/closure_build.rst`, `runs/spine_build.rst` |
+| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 88.3% of nets within 10%, WNS 5.4 ps apart; top on the platform's figures, 63.0%, 66.9 ps apart | `make rc-fit-slice` in `runs/closure_build.rst`; `make rc-fit-top` in `runs/spine_build.rst` |
+| stage margins (slice 0/0/0, top 105/30/25 ps) | missed: slice tree -9.7 and global route -3.4 ps; top -5.1, -82.0, -84.2 ps | `runs/closure_build.rst`, `runs/spine_build.rst` |
+| sign-off | slice SIGNOFF PASS; top SIGNOFF FAIL on two pending rows that nothing failed under any more (ir, clocks; both removed), slack and electrical open; DRC and LVS pass | `runs/signoff.csv`, `runs/spine_build.rst` |
 
 ## Size
 
@@ -106,22 +108,21 @@ models.
 
 The rows of `signoff/pending`, each with its figure:
 
-- `osu_top:electrical`: 153 pins over the 320 ps slew limit at SS, worst output1099/A at 407 ps (runs/closure_build.rst; 985 in the clean build of runs/make_signoff.rst); the chain-end buffer of scan_out[33] is in
-- `osu_top:slack`: setup -111.6 ps at SS from st_out_ready into u_egress.st_port[33] (621 endpoints), output setup -1.5 ps at ag_data[148], hold -0.7 ps at TT (runs/closure_build.rst); port paths across the slice rows lose about 60 ps to derates on a 620 ps tree
-- `osu_top:clocks`: clock slew 63.7 ps at TT on 11 of 12,928 register clock pins (u_egress.pack_high[29]), over 60 ps (runs/closure_build.rst)
-- `osu_top:ir`: static drop 2.37% on VDD (16.6 mV in u_slice_6) and 2.34% on VSS, over 1.5% (runs/closure_build.rst, old grid); the grid of commit 33e86a5 gives 1.20% and 1.09% in sign-off's own analysis, not yet built (runs/top_ir.rst)
-- `insertion-delay`: 631.5 ps at SS by flat timing, over 600 ps; 406.0 ps at FF passes (runs/closure_build.rst); set by the spine's own tree, whose latest leaf came at 626.9 ps before any delay
-- `skew`: 142.0 ps at SS over 40,551 sinks (489.4 to 631.5 ps), over 100 ps; 71.7 ps at FF passes (runs/closure_build.rst); the slices come early against the spine
-- `flat-timing`: setup WNS -58.6 ps at SS, hold -13.7 ps at SS and -7.3 ps at FF (runs/closure_build.rst)
-- `rc-fit`: slice: 88.3% of 1,915 nets within 10%, WNS 5.4 ps apart; top on the platform's figures: 62.4% of 10,829 nets within 10%, WNS 20.3 ps apart (runs/closure_build.rst); port wires across the slice rows have coupling that no per-layer figure follows (doc/timing_checks.rst)
-- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0; top placement -5.1, tree -86.9 and global route -94.5 ps against 105, 30 and 25 (runs/closure_build.rst; the check itself refused the top's reports, dated before their re-dated databases)
+- `osu_top:electrical`: 217 pins over the 320 ps slew limit at SS, worst wire21246/A at 461 ps, on port nets across the slice rows (runs/spine_build.rst; 153 in runs/closure_build.rst)
+- `osu_top:slack`: setup -90.7 ps at SS from st_out_ready into u_egress.st_port[60] (595 endpoints), output setup -39.9 ps at ag_data[208] (9 endpoints), setup -2.6 ps at TT from grad_offset[3] (runs/spine_build.rst); port paths across the slice rows lose about 55 ps to derates on a 570 ps tree
+- `flat-timing`: setup WNS -88.1 ps at SS (598 endpoints); hold +11.3 ps at SS and +2.1 ps at FF pass (runs/spine_build.rst)
+- `rc-fit`: slice: 88.3% of 1,915 nets within 10%, WNS 5.4 ps apart (runs/closure_build.rst); top on the platform's figures: 63.0% of 10,676 nets within 10%, WNS 66.9 ps apart (runs/spine_build.rst); port wires across the slice rows have coupling that no per-layer figure follows (doc/timing_checks.rst)
+- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0 (runs/closure_build.rst); top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/spine_build.rst)
 
 Also open:
 
-- The spine's own clock tree reaches its latest register about 100 ps after the slices' registers, which sets
-  the top's insertion delay and skew (`doc/clock.rst`). Feeding it from the H-tree's column buffers and building
-  it in SLVT buffers are the next changes.
-- Input and output paths that cross a slice row lose about 60 ps to the derates on a 620 ps tree. A register
+- Input and output paths that cross a slice row lose about 55 ps to the derates on a 570 ps tree. A register
   beside each pin, with the crossing timed register to register, would remove that class and adds a stage on each
   port group.
+- The worst setup path runs from `st_out_ready` through the 537-bit select of the state-out port register. Moving
+  that select behind the register (both candidates registered, the choice made by a registered copy of
+  `st_out_ready` at the port) would leave `st_out_ready` only a few flops, but it adds a multiplexer to output
+  paths that had 80 ps to spare in the closure build. It was not made.
+- Release 1.0 (`make signoff` on a clean checkout, then `make release` and `make handoff`) has not been run.
+  `doc/integration.rst` still gives the clean build's figures.
 - Mutant survivors that no port test reaches are listed in `doc/verification.rst`.
