@@ -10,8 +10,10 @@ the clock and supply must provide, and which figures are measured and which are 
 
 The block is not signed off. The top fails sign-off's ``ir`` check, and its ``slack``, ``clocks`` and
 ``electrical`` checks are open (``signoff/pending``). The figures below describe the clean build of commit
-``2a57745``. The top's flow and RTL have changed since (``runs/top_edge_trial.rst``), so every figure will be
-replaced by that of the next full build.
+``2a57745``. The top's flow, RTL, clock feed and supply grid have changed since (``runs/closure_build.rst``,
+``runs/spine_build.rst``): the later top has M8 straps of 2.0 um at a 6.24 um pitch, insertion of 573.0 ps and
+skew of 73.3 ps at SS, and 1.09% of static drop. Every figure below will be replaced by that of the release
+build.
 
 Runs
 ----
