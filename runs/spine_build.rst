@@ -118,5 +118,12 @@ Not run
 -------
 
 ``make reset-check``, ``make handoff`` and the slice's checks were not run on this build, and the build was not
-made from a clean checkout. The rerun of ``ir`` and ``clocks`` with the two rows removed is recorded below if it
-finished before this record was written.
+made from a clean checkout.
+
+With the two rows removed, ``signoff run signoff/osu_top.toml --only ir,clocks`` on the same build gave::
+
+    PASS  ir           2 of 2 items passed, 796 s
+    PASS  clocks       16 of 16 items passed, 809 s
+    SIGNOFF PARTIAL osu_top (not signed off): 2 passed
+
+A full run with the present ``signoff/pending`` has not been made, so this build's verdict stays the FAIL above.
