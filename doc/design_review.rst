@@ -191,3 +191,56 @@ reason.
      - minor, no fault
      - None needed. The correlation compares the estimate and the extraction on one routed database.
      - ``make rc-fit-top``
+
+Review of the spine feed and the state-out port pair
+----------------------------------------------------
+
+The spine's feed from the H-tree columns (``doc/clock.rst``) and the pair of state-out port registers that take
+turns (``doc/spec.rst``, changes after the freeze) were given as a change list, with the requirements and the plan,
+to a reviewer who had no part in them and saw no other project file. It also compared short and random sequences
+of the port pair with a plain FIFO and found no difference at the port. The change list left out the ``pclk``
+tree and the derates in the clock figures, so two of its cases describe the change list rather than the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The spine's taps take every register near a column that no gate drives, so an APB register would be
+       clocked by ``clk``, or ``pclk`` would get no tree.
+     - serious as read, no fault in the design
+     - None needed. The taps take only ``clk`` sinks, and ``pclk`` gets a tree of its own (``-clk_nets``).
+     - sign-off ``crossings`` and ``clocks``; ``make scan-check-top`` (the ``pclk`` chain)
+   * - D2
+     - With the 5% late derate on the whole path, 573.0 ps of insertion becomes 601.7 ps, over 600 ps.
+     - moderate as read, no fault in the design
+     - None needed. The clock check's figures are late arrivals with the SDC's derates already applied.
+     - ``make clock-check``
+   * - D3
+     - A gate of 62 registers spread over 400 um splits once into two parts of 31, which both stop, so one gate
+       copy drives leaves about 200 um apart from one column's tap.
+     - minor
+     - None made. The leaf split of ``clock_balance.tcl`` (40 um) still splits such a part below its gate, and
+       clock skew passes. No check lists the span of each gate copy.
+     - ``make clock-check`` (skew)
+   * - D4
+     - The clock figures come from a build without the port pair, which adds 554 registers to the spine.
+     - as read, no fault shown
+     - The top is built again with both changes.
+     - the trial of the port pair (``runs/top_st_port_pair.rst``); the next clean ``make signoff``
+   * - D5
+     - Neither port register's gate opens in reset, so both keep their old beat or stay unknown after power-up.
+     - minor
+     - The data has no reset, as before the change. ``doc/interface.rst`` now says that the data carries no beat
+       and is unknown after power-up while ``st_out_valid`` is low.
+     - ``make reset-check`` (control outputs known after reset)
+   * - D6
+     - Synthesis could merge the 16 equal copies of the show select into one register driving 537 multiplexers.
+     - as read, no fault shown
+     - The copies are kept (``keep``), as the ``advance`` copies are.
+     - the copy count in the trial's synthesized netlist (``runs/top_st_port_pair.rst``)

@@ -249,6 +249,8 @@ the beat's chunk lies in the window (its slot was freed by the chunk eight below
 
 A state-out beat is offered on ``st_out`` with ``st_out_offset``; it leaves at an edge where ``st_out_ready`` is
 high. ``st_out_valid`` stays high and ``st_out_data`` and ``st_out_offset`` stay stable until the beat leaves.
+While ``st_out_valid`` is low, ``st_out_data`` and ``st_out_offset`` carry no beat. Their registers have no reset,
+so they are unknown after power-up until the first beat.
 All-gather flits likewise wait for a credit, and ``ag_valid`` is high for exactly one cycle per flit.
 
 Back-pressure

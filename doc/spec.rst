@@ -136,6 +136,17 @@ Changes after the freeze:
      - the top's global-route timing in the run record "Top trial: port buffers in the edge strips": setup
        -75.3 ps at SS from ``st_out_ready`` into ``u_egress.u_st_port_gate`` (the gate is clocked 352 ps
        before the port budget's reference register)
+   * - ``rtl/osu_egress.v``
+     - the state-out port register becomes a pair that takes turns. The register on show holds the head, and the
+       spare is loaded from register states only with the beat after it, so ``st_out_ready`` only flips the show
+       select (16 kept copies, each driving 34 port bits) and no longer selects 537 next-state bits. Same
+       behaviour at the ports: a Verilator run of the old and new module side by side with random inputs, resets,
+       stalls and credits, 400,000 cycles for each of six seeds, compared every output while valid and gave no
+       difference. It failed on four mutants of the new module (the spare loaded from the head, the spare never
+       emptied, one select copy held, the spare loaded from the buffer when one beat is held). The run is not
+       kept as a test. The testbench passes with 100% throughput and a flit latency of 26 cycles.
+     - sign-off of the top in the run record "Top build with the spine fed from the columns": setup -90.7 ps at
+       SS from ``st_out_ready`` into ``u_egress.st_port[60]`` (595 endpoints)
 
 .. include:: top.rst
 

@@ -179,17 +179,19 @@ In a working block the eight bits are always equal, so the two valid bits agree.
 at the ports: a valid that is high without a result gives an extra state-out beat, and one that is missing loses the
 all-gather half and its flit. Behind the gather the two paths split:
 
-- State out: a 4-entry buffer and the port register. Each entry loads through its own clock gate, enabled by the
-  gather's valid bit and the write pointer. The port register holds a copy of the buffer's head after each edge:
-  the head that stays, or with ``st_out_ready`` the one that follows it (the gather directly when the buffer is
-  empty). Its gate opens while the buffer holds a beat or the gather offers one, so ``st_out_ready`` reaches no
-  clock-gate enable and only selects. ``st_out_valid`` is a register, high while the buffer holds a beat, and
-  holds with stable data until ``st_out_ready``.
+- State out: a 4-entry buffer and a pair of port registers that take turns. Each entry loads through its own clock
+  gate, enabled by the gather's valid bit and the write pointer. The register on show holds a copy of the buffer's
+  head, and the port's data is selected from the pair by 16 register copies of the show select. The register on
+  show loads the gather's beat when the buffer is empty. The spare loads the beat after the head, from the gather
+  when the buffer holds one beat and from the buffer otherwise, once that beat exists and the spare does not hold it
+  yet. Both gates are enabled from registers only. ``st_out_ready`` flips the show select and empties the spare, and
+  reaches no clock-gate enable and no wide select. ``st_out_valid`` is a register, high while the buffer holds a
+  beat, and holds with stable data until ``st_out_ready``.
 - All-gather: the pack register keeps half 0 until half 1 arrives and holds the full flit for one cycle. From there
   the flit goes to the port register if a credit is held, and to a 2-entry FIFO otherwise. ``ag_valid`` is high for
   one cycle per flit and only with a credit.
 
-The buffer entries, the pack halves and both port registers are loaded through clock gates, so the 537-bit and
+The buffer entries, the pack halves and the port registers are loaded through clock gates, so the 537-bit and
 280-bit registers need no hold multiplexer.
 
 Buffer sizes and the advance rule

@@ -442,6 +442,16 @@ caught by ``collisions``. The survivors are:
      - open, newly drawn. Entries 1 and 3 then take the same write, which is written twice with the same data. We
        did not look further.
 
+With the pair of state-out port registers (``runs/top_st_port_pair.rst``), ``signoff run signoff/osu_top.toml
+--only coverage,mutants -j 4`` passes both bars in 559 s: 27 of 30 drawn mutants are caught and 17 of 20 in
+control logic. The survivors are 4, 12, 24, 93 and 94 as above, and mutant 103, ``st_spare_full`` stuck at 0 in
+``osu_egress``. That mutant reloads the spare with the same beat on every edge while the head waits, which changes
+no output, and sign-off's proof of it stayed undecided. The unit test of ``osu_egress`` (``tests/top/run.sh``) now
+counts the loads of both port registers, which must equal the beats taken, and fails on the mutant (5,074 loads
+for 1,920 beats). Sign-off's mutant run does not include the unit test, so it still counts the mutant as a
+survivor. The draw moved with the change to ``osu_egress.v``, and mutant 109 of the earlier draw is not among its
+survivors.
+
 Formal proof of mutant 94
 -------------------------
 

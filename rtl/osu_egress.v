@@ -188,30 +188,79 @@ module osu_egress (
     end
   endgenerate
 
-  // PORT REGISTER
-  // The port register holds a copy of the buffer's head after each edge.
-  // Its gate opens on register states only, and st_out_ready just selects
-  // between the head that stays and the one that follows it.
-  wire [536:0] st_head_stay  = (st_count == 3'd0) ? gather_beat : st_entry[st_read];
-  wire [536:0] st_head_leave = (st_count == 3'd1) ? gather_beat : st_entry[st_read_next];
-  wire [536:0] st_head_next  = st_leave ? st_head_leave : st_head_stay;
+  // PORT REGISTERS
+  // Two port registers take turns. The one on show holds the head, and the
+  // spare is loaded with the beat after it from register states only, so
+  // st_out_ready just flips the show select and reaches no wide select or
+  // clock-gate enable. The select is copied per group of port bits.
+  localparam SHOW_COPIES = 16;
 
-  wire        st_port_clk;
-  reg [536:0] st_port;
+  reg                   st_show;
+  reg [SHOW_COPIES-1:0] st_show_copy;
+  reg                   st_spare_full;
 
-  osu_icg u_st_port_gate (
-    .clk     (clk),
-    .enable  (st_valid | gather_st_valid),
-    .scan_en (scan_en),
-    .gclk    (st_port_clk)
-  );
+  wire st_load_show  = ~st_valid & gather_st_valid;
+  wire st_follow     = (st_count >= 3'd2) | ((st_count == 3'd1) & gather_st_valid);
+  wire st_load_spare = st_valid & ~st_spare_full & st_follow;
 
-  always @(posedge st_port_clk)
-    st_port <= st_head_next;
+  always @(posedge clk) begin
+    if (rst) begin
+      st_show       <= 1'b0;
+      st_spare_full <= 1'b0;
+    end else begin
+      if (st_leave)
+        st_show <= ~st_show;
+      st_spare_full <= ~st_leave & (st_spare_full | st_load_spare);
+    end
+  end
+
+  generate
+    for (i = 0; i < SHOW_COPIES; i = i + 1) begin : g_show
+      (* keep *)
+      always @(posedge clk) begin
+        if (rst)
+          st_show_copy[i] <= 1'b0;
+        else if (st_leave)
+          st_show_copy[i] <= ~st_show_copy[i];
+      end
+    end
+  endgenerate
+
+  // The show register loads only into an empty buffer, and the spare only
+  // behind a head, so both take the same beat.
+  wire [536:0] st_load_beat = (st_count <= 3'd1) ? gather_beat : st_entry[st_read_next];
+  wire [536:0] st_port [0:1];
+
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_st_port
+      wire        port_clk;
+      reg [536:0] port;
+
+      osu_icg u_gate (
+        .clk     (clk),
+        .enable  ((st_show == i) ? st_load_show : st_load_spare),
+        .scan_en (scan_en),
+        .gclk    (port_clk)
+      );
+
+      always @(posedge port_clk)
+        port <= st_load_beat;
+
+      assign st_port[i] = port;
+    end
+  endgenerate
+
+  wire [536:0] st_port_out;
+
+  generate
+    for (i = 0; i < 537; i = i + 1) begin : g_st_out
+      assign st_port_out[i] = st_show_copy[i * SHOW_COPIES / 537] ? st_port[1][i] : st_port[0][i];
+    end
+  endgenerate
 
   assign st_out_valid  = st_valid;
-  assign st_out_data   = st_port[511:0];
-  assign st_out_offset = st_port[536:512];
+  assign st_out_data   = st_port_out[511:0];
+  assign st_out_offset = st_port_out[536:512];
 
   // FLIT PACK
   // Half 0 waits in the low word until half 1 completes the flit. A full

@@ -140,6 +140,14 @@ module egress_tb;
     end
   end
 
+  // PORT REGISTER LOADS
+  // Each beat is loaded into one of the two port registers exactly once, so
+  // that a stalled port clocks neither register.
+  integer port_loads = 0;
+
+  always @(posedge dut.g_st_port[0].port_clk) if (!rst) port_loads = port_loads + 1;
+  always @(posedge dut.g_st_port[1].port_clk) if (!rst) port_loads = port_loads + 1;
+
   // STIMULUS
   integer ready_pct = 100;
   integer credit_pct = 0;
@@ -240,7 +248,11 @@ module egress_tb;
       $display("ERROR: %0d beats, %0d flits, %0d dispatched", st_seen, ag_seen, next_flit);
       errors = errors + 1;
     end
-    $display("beats %0d flits %0d", st_seen, ag_seen);
+    if (port_loads != st_seen) begin
+      $display("ERROR: %0d port register loads for %0d beats", port_loads, st_seen);
+      errors = errors + 1;
+    end
+    $display("beats %0d flits %0d port loads %0d", st_seen, ag_seen, port_loads);
     if (errors == 0)
       $display("EGRESS PASS");
     else
