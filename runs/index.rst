@@ -369,3 +369,19 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - 0
      - clock check PASS (573.0 ps, skew 73.3 ps at SS); IR 1.09%; SIGNOFF open on slack and electrical
+   * - state-out port register pair (``runs/top_st_port_pair.rst``)
+     - global route
+     - -106.7
+     - -997
+     - +4.8
+     - 0
+     -
+     - state-out class +67.7 ps (-84.2 ps in the clean build of 977bc0f); ingress port paths worst
+   * - state-out port register pair, routed (``runs/top_st_port_pair.rst``)
+     - extracted, after the Vt ECO
+     - -107.8
+     - -903.5
+     - -1.1
+     - 0
+     -
+     - 17 setup endpoints, all ingress port registers; no sign-off run

@@ -12,7 +12,7 @@ pair that takes turns (``doc/top.rst``, ``doc/spec.rst`` changes after the freez
 beat after the head from register states only, so ``st_out_ready`` drives only the show select, its 16 copies, the
 counters and the advance rule.
 
-The trial built the top with ``make top-grt`` in ``build/``, at eight
+The trial built the top with ``make top-grt`` and then ``make top-final TOP_GRT_GATE=0`` in ``build/``, at eight
 threads under ``nice``, on commit 977bc0f with the new ``rtl/osu_egress.v``. It used the slice views of the clean
 build of 977bc0f (``runs/release_1_0.rst``), and that build's top, which has the same flow and the old egress, is
 the reference below. Both were built at the same time, so neither ran alone.
@@ -42,6 +42,10 @@ Setup at SS and hold at FF from the flow's stage reports (``stage_timing.tcl``):
      - -84.2 ps, TNS -34,078 ps, hold +4.2 ps
      - -106.7 ps, TNS -997 ps, hold +4.8 ps
      - spine 575.2 to 617.4 ps, skew over both levels 114.9 ps
+   * - extracted, after the Vt ECO
+     - -90.7 ps, TNS -30,933 ps, hold +2.1 ps
+     - -107.8 ps, TNS -903.5 ps (17 endpoints), hold -1.1 ps
+     - spine 522.7 to 587.5 ps, skew over both levels 118.8 ps (stage estimate)
 
 The flow's own reports list only the worst endpoints, so the classes below come from a probe of each global-route
 database (worst slack at SS and failing ``D`` pins of each register group, the same SDC and parasitics as the
@@ -115,5 +119,8 @@ Next
 Not run
 -------
 
-The trial was judged at global route. Detailed routing, extraction, sign-off and the own checks were not run on it
-at the time of this record.
+Detailed routing took 28 minutes, as in the reference. Every one of the 17 extracted setup misses is an ingress
+port register (``port_slot``, ``port_offset``, ``port_data``), and the hold miss at FF is one scan path
+(``u_ingress.g_entry[1].entry_data[164]`` ``SI``, -1.1 ps). The stage estimate of skew over both levels
+(118.8 ps) counts each slice at its view's latency and is no flat figure. Sign-off, flat timing, the clock check
+and the other own checks were not run on the trial.
