@@ -8,12 +8,9 @@ routed up to M7, and M8 and M9 carry only the supply mesh. The block has two clo
 ``doc/interface.rst``, which is binding. These notes give what the chip needs beyond it: where the pins are, what
 the clock and supply must provide, and which figures are measured and which are estimates.
 
-The block is not signed off. The top fails sign-off's ``ir`` check, and its ``slack``, ``clocks`` and
-``electrical`` checks are open (``signoff/pending``). The figures below describe the clean build of commit
-``2a57745``. The top's flow, RTL, clock feed and supply grid have changed since (``runs/closure_build.rst``,
-``runs/spine_build.rst``): the later top has M8 straps of 2.0 um at a 6.24 um pitch, insertion of 573.0 ps and
-skew of 73.3 ps at SS, and 1.09% of static drop. Every figure below will be replaced by that of the release
-build.
+The block is not signed off. Sign-off leaves the top's ``slack`` and ``electrical`` checks open
+(``signoff/pending``), and the slice passes. The figures below describe release 1.0, the clean build of commit
+``977bc0f`` (``runs/release_1_0.rst``).
 
 Runs
 ----
@@ -27,10 +24,10 @@ Each figure names one of these runs in its ``run`` column, so that it can be fou
    * - run
      - what was run
    * - ``signoff``
-     - ``make signoff`` on a clean checkout of commit ``2a57745`` (``runs/make_signoff.rst``), sign-off's report of
+     - ``make signoff`` on a clean checkout of commit ``977bc0f`` (``runs/release_1_0.rst``), sign-off's report of
        each level
    * - ``clock-check``
-     - ``make clock-check`` on that build, run again after the race recorded in ``runs/make_signoff.rst``
+     - ``make clock-check`` in that build
    * - ``handoff``
      - ``make handoff`` on that build, with the timing summaries and the pin list it writes (Hand-off views below)
    * - ``bumps``
@@ -63,17 +60,17 @@ ports of the two links and of the state streams sit together near the middle of 
        ``ag_credit``, ``ag_active``
      - 54
      - M7
-     - x = 275.0 to 306.1
+     - x = 254.2 to 306.1
    * - south
      - ``st_in_data``, ``st_out_data``
      - 1,024
      - M7
-     - x = 38.7 to 519.8
+     - x = 38.3 to 516.1
    * - south
      - ``st_in_valid``, ``st_in_ready``, ``st_active``, ``st_out_valid``, ``st_out_ready``, ``st_out_offset``
      - 30
      - M7
-     - x = 302.4 to 306.1
+     - x = 254.2 to 306.1
    * - south
      - ``clk``
      - 1
@@ -83,7 +80,7 @@ ports of the two links and of the state streams sit together near the middle of 
      - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
      - 84
      - M6
-     - y = 191.0 to 236.9
+     - y = 157.3 to 236.9
    * - east
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 89
@@ -104,7 +101,7 @@ Clocks
 ``clk`` enters on M7 at the south edge, 5.008 um from the south-west corner, where the chip's clock spine is
 expected to end. A buffered trunk and an H-tree inside the block drive the eight slice clock pins, and the top's
 own registers are balanced to the registers inside the slices (``doc/clock.rst``). ``pclk`` enters on the west
-edge at y = 211.344 um and drives only the register file. The two clocks are asynchronous.
+edge at y = 173.328 um and drives only the register file. The two clocks are asynchronous.
 
 The port budgets count from the mean clock arrival at the top's port registers. To balance the block against the
 HBM controller and the link, the chip's tree should clock their interface registers at that arrival, taking the
@@ -121,45 +118,45 @@ HBM controller and the link, the chip's tree should clock their interface regist
      - kind
      - run
    * - port registers, mean of early and late arrival (the budgets' reference)
-     - 624.4
-     - 396.6
+     - 510.1
+     - 334.8
      - measured
      - ``signoff``
    * - port registers, furthest from that mean (limit 46.88, 5% of the period)
-     - 46.85
-     - 40.01
+     - 15.3
+     - 12.4
      - measured
      - ``signoff``
-   * - the top's 11,981 ``clk`` registers, late arrival
-     - 640.2 to 721.9
-     - 398.7 to 467.4
+   * - the top's 12,519 ``clk`` register clock pins, late arrival
+     - 525.6 to 573.4
+     - 345.3 to 373.5
      - measured
      - ``handoff``
    * - the eight slice clock pins
-     - 300.3 to 315.8
-     - 218.0 to 230.3
+     - 297.4 to 314.4
+     - 214.4 to 229.4
      - measured
      - ``handoff``
-   * - every register and SRAM clock pin of both levels (40,013), late arrival
-     - 640.2 to 764.3
-     - 398.7 to 529.9
+   * - every register and SRAM clock pin of both levels (40,551), late arrival
+     - 499.7 to 573.0
+     - 340.2 to 390.9
      - measured, flat
      - ``clock-check``
    * - skew over both levels (limit 100)
-     - 124.1
-     - 131.3
+     - 73.3
+     - 50.7
      - measured, flat
      - ``clock-check``
-   * - insertion over both levels from the slice's view, pin arrival plus its 320.2 to 416.4 ps
-     - 620.5 to 732.2
+   * - insertion over both levels from the slice's view, pin arrival plus its 174.8 to 224.3 ps
+     - 472.2 to 573.4
      -
      - estimate
      - ``handoff``
 
-The insertion limit is 600 ps at SS, so the block misses it by 164 ps, and the skew limit by 24 ps at SS
-(``signoff/pending``, ``insertion-delay`` and ``skew``). The latest sinks are the slices' SRAM clock pins, whose
-load comes from the SRAM's typical-only view. ``pclk`` reaches its 395 port registers at a mean of 105.9 ps at SS
-and 63.5 ps at FF, none of them more than 5.8 ps from that mean (``signoff``).
+Both levels together meet the insertion limit of 600 ps with 27.0 ps to spare at SS, and the skew limit of 100 ps
+with 26.7 ps. The latest sink at SS is a register of the top's flit buffer (``u_ingress.g_entry[1]``), and at FF a
+register inside ``u_slice_5``. The slices' SRAM clock pins take their load from the SRAM's typical-only view. ``pclk`` reaches its 394 port registers at a mean of 108.2 ps at SS
+and 63.9 ps at FF, none of them more than 14.4 ps from that mean (``signoff``).
 
 The chip's driver on ``clk`` replaces the SDC's ``BUFx4``, so a stronger driver brings every arrival above a little
 earlier. We have not measured by how much.
@@ -195,7 +192,7 @@ handshake). In short:
 
 Both pins are constrained as asynchronous inputs: at most 937.5 ps from the pin to the synchronizers
 (``set_max_delay -ignore_clock_latency``) and no hold or removal check. Recovery at the ``rst_n`` synchronizer
-passes with 738.2 ps at SS (``signoff``). The nine flops of the three synchronizers are the only ones without a
+passes with 729.8 ps at SS (``signoff``). The nine flops of the three synchronizers are the only ones without a
 scan twin and stay out of the scan chains.
 
 Port budgets
@@ -253,17 +250,17 @@ ps of setup and 8 ps of hold uncertainty and 5% derates.
      -
      - both
 
-In this build the link inputs do not meet their budget. Sign-off reads setup -100.9 ps at SS from ``grad_data[152]``
-into its port register (114 endpoints, all input-port paths) and hold -10.0 ps at FF from ``grad_data[120]`` (21
-endpoints), both in the func mode (``signoff``). Until that is closed, the link's sender has about 414 ps rather
-than 515 ps, and its inputs need 10 ps of hold beyond the 0 ps budget. The outputs meet theirs, with 18.5 ps to
-spare at SS on ``ag_data[223]``.
+In this build two port budgets are not met in the func mode (``signoff``). Setup misses by 90.7 ps at SS from
+``st_out_ready`` into the state-out port register (595 endpoints), so the HBM controller's ready has about 284 ps
+rather than 375 ps. The ``ag_data`` outputs miss by 39.9 ps at SS (9 endpoints), so the link's receiver has about
+430 ps rather than 470 ps. The link inputs miss by 2.6 ps at TT (``grad_offset[3]``, 14 endpoints) and meet the
+budget at SS and FF. Hold is met on every port at every corner.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are the M9 straps of the top's mesh, 1.6 um wide at a pitch of 12.48 um, over M8 straps of the
-same width and pitch. M7 straps (0.544 um, pitch 10.8 um) reach down into every slice's M6 grid. The chip's bump
+``VDD`` and ``VSS`` are the M9 straps of the top's mesh, 1.6 um wide at a pitch of 12.48 um, over M8 straps 2.0 um
+wide at a pitch of 6.24 um (``flow/osu_top/pdn.tcl``). M7 straps (0.544 um, pitch 10.8 um) reach down into every slice's M6 grid. The chip's bump
 map is not yet known, so sign-off feeds the mesh from assumed bump sites:
 
 .. list-table::
@@ -297,33 +294,28 @@ A chip whose bumps stand further apart, or off the straps, will see more drop th
      - kind
      - run
    * - ``osu_top`` on the ``workload`` test (TT, 5,603 ns)
-     - 286.0 mW
+     - 286.7 mW
      - estimate
      - ``signoff``
    * - of which the eight slices
-     - 262.8 mW (8 x 32.86)
+     - 255.3 mW (8 x 31.91, the slice's own run)
      - estimate
      - ``signoff``
    * - of which the top's own cells
-     - 23.2 mW
+     - 31.4 mW
      - measured
      - ``signoff``
-   * - of which the four SRAM banks of one slice
-     - 12.5 mW
-     - estimate
-     - ``signoff``
    * - static drop in a slice (limit 1.0%)
-     - 0.34% ``VDD``, 0.44% ``VSS``
+     - 0.31% ``VDD``, 0.37% ``VSS``
      - estimate
      - ``signoff``
    * - static drop at the top, slices' current included (limit 1.5%)
-     - 2.44% ``VDD`` (17.1 mV in ``u_slice_6``), 2.40% ``VSS``
+     - 1.09% ``VDD`` (7.63 mV in ``u_slice_6``), 1.07% ``VSS``
      - estimate
      - ``signoff``
 
-The static drop limit of 2.5% of 0.7 V is split 1.0% inside a slice and 1.5% at the top. The slice meets its share.
-The top misses its share by 0.9 points, so the two levels together may reach about 2.9% (``signoff/pending``,
-``osu_top:ir``). Power is taken from a simulation without delays, so glitch power is left out, and every figure
+The static drop limit of 2.5% of 0.7 V is split 1.0% inside a slice and 1.5% at the top, and both levels meet
+their share, so the two together stay under about 1.5%. Power is taken from a simulation without delays, so glitch power is left out, and every figure
 that includes the SRAM banks rests on their typical-only view.
 
 Scan
@@ -364,9 +356,8 @@ chains, each from ``scan_in[c]`` to ``scan_out[c]`` (``doc/scan.rst``):
 
 Shift runs with ``scan_en`` high at 100 MHz on both clocks. ``scan_en`` also opens every clock gate through its
 ``SE`` pin. It must be held low in the functional mode. Sign-off's ``shift`` mode times the block at 10 ns. Setup
-passes with 602.9 ps at SS. Hold misses by 22.3 ps at SS from ``scan_in[37]`` into ``u_egress.st_port[405]``, in
-both modes, and by 10.0 ps at FF on the link input above (``signoff``). All 44 chains flush end to end in
-simulation (``make scan-check-top``, ``runs/make_signoff.rst``). No test patterns have been generated and no fault
+passes with 576.7 ps at SS, and hold with 11.4 ps at SS and 2.1 ps at FF (``signoff``). All 44 chains flush end
+to end in simulation (``make scan-check-top``, ``runs/release_1_0.rst``). No test patterns have been generated and no fault
 coverage measured.
 
 ``doc/interface.rst`` still counts chains 32 to 41 as in the first RTL, before the top went to 44 scan ports.
@@ -421,9 +412,9 @@ Limits of the views:
   was built with. It has no driver on ``clk``, but keeps ``BUFx4`` on the data inputs. The top's Liberty is read
   from a copy of its func SDC without any ``set_driving_cell``, since the chip drives the ports with its own cells.
   Both are written with ``scan_en`` free, as the flow reads the func SDC.
-- On the top's ``clk`` pin, ``min_clock_tree_path`` is the earliest top register (552.1 ps at SS, without derate),
-  but ``max_clock_tree_path`` is only the slices' clock pins (274.8 ps), since ``write_timing_model`` leaves out
-  the slices' own tree. The latest arrival is in the Clocks table above.
+- On the top's ``clk`` pin, ``min_clock_tree_path`` is the slices' clock pins (269.4 ps rising at SS, without
+  derate) and ``max_clock_tree_path`` the top's latest register (561.6 ps falling), since ``write_timing_model``
+  leaves out the slices' own tree. The latest arrival over both levels is in the Clocks table above.
 - In shift, OpenSTA passes no clock edge through a gate whose ``SE`` is held at 1. The shift sessions therefore
   hold the scan flops' ``SE`` pins instead of ``scan_en`` and leave the gates free, and every session fails if any
   register is left without a clock edge. On the test build every timing report gave sign-off's slack to 0.1 ps.
@@ -448,4 +439,6 @@ These were not checked:
 - electromigration, since the ASAP7 kit gives no current limits, and antennas, since it has no antenna rules
 - flat timing in the shift mode. Flat timing and the clock check were run in the func mode only.
 - capture in test, test patterns and fault coverage (``doc/scan.rst``, What is not checked)
-- the views of the top's current flow, which has reached global route only (``runs/top_edge_trial.rst``)
+- the share of the SRAM banks in a slice's power, which this run did not separate
+- the pair of state-out port registers made after the release (``runs/top_st_port_pair.rst``), which changes the
+  top's timing but not its ports, and has not been through sign-off's full run or the hand-off

@@ -73,6 +73,9 @@ The RTL is frozen at commit ``2156fc6``, the last change to ``rtl/``. The first 
 sign-off runs on it. From here on, an RTL change needs a reason from a report, a review finding or a failing test,
 and its commit names that reason.
 
+Release 1.0 is commit ``977bc0f``, built from a clean checkout and run through sign-off in the run record
+"Release 1.0". The last change in the table below, the pair of state-out port registers, came after it.
+
 Changes after the freeze:
 
 .. list-table::

@@ -122,5 +122,15 @@ Not run
 Detailed routing took 28 minutes, as in the reference. Every one of the 17 extracted setup misses is an ingress
 port register (``port_slot``, ``port_offset``, ``port_data``), and the hold miss at FF is one scan path
 (``u_ingress.g_entry[1].entry_data[164]`` ``SI``, -1.1 ps). The stage estimate of skew over both levels
-(118.8 ps) counts each slice at its view's latency and is no flat figure. Sign-off, flat timing, the clock check
-and the other own checks were not run on the trial.
+(118.8 ps) counts each slice at its view's latency and is no flat figure. Sign-off's ``slack`` and ``electrical`` checks alone (``signoff run signoff/osu_top.toml --only
+slack,electrical``, 3.5 minutes) gave on the trial::
+
+    fail setup/func/SS: -0.1078 ns (at least 0), grad_offset[8] to u_ingress.port_slot[0]$_SDFF_PP0_/D; 17 of 28644 endpoints miss, by 0.9035 ns in all
+    fail setup/func/TT: -0.037516 ns (at least 0), grad_offset[8] to u_ingress.port_slot[0]$_SDFF_PP0_/D; 8 of 28644 endpoints miss
+    fail setup/func/FF: -0.004849 ns (at least 0), grad_offset[8] to u_ingress.port_slot[0]$_SDFF_PP0_/D; 1 of 28644 endpoints miss
+    fail hold/func/FF: -0.001148 ns (at least 0), u_ingress.g_entry[1].entry_data[33]$_DFF_P_/QN to u_ingress.g_entry[1].entry_data[164]$_DFF_P_/SI; 1 of 28636 endpoints miss
+    fail slew/func/SS: 190 pins over; worst wire19716/A 0.4263 ns (at most 0.32), place12543/A 0.4204 ns (at most 0.32)
+
+Output setup passes at every corner, with ``ag_data`` no longer among the misses (-39.9 ps in the release). The
+partial run is no sign-off. The full sign-off run, flat timing, the clock check and the other own checks were not
+run on the trial.

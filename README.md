@@ -9,16 +9,18 @@ the flit buffer, the state window, the egress and the APB register file.
 
 ![Routed top with its eight slices](runs/top_route.png)
 
-The picture is the finished top of `runs/spine_build.rst` (`make top-image`), with the eight slices in two rows
-and the spine between them. The finished slice of that build is `runs/slice_route.png`.
+The picture is the finished top of release 1.0 (`runs/release_1_0.rst`, `make top-image`), with the eight slices
+in two rows and the spine between them. The finished slice of that build is `runs/slice_route.png`.
 
-**The design is not signed off.** The slice passes sign-off (`SIGNOFF PASS`); the top does not. `make signoff`
-rebuilt both levels to GDS from a clean checkout of commit `2a57745` and ran both sign-off runs and every own check
-(`runs/make_signoff.rst`); its top figures stand in the table below. The closure build of `runs/closure_build.rst`
-then rebuilt the slice at the fixed thread count with its new clock tree (`SIGNOFF PASS` again). The top was then
-built again on that slice at commit 2364c1d (`runs/spine_build.rst`), with its spine fed from the H-tree's columns
-and the new power grid: its sign-off leaves only `slack` and `electrical` open, and the clock check passes. Neither
-build was made from a clean checkout, and release 1.0 has not been run.
+**The design is not signed off.** Release 1.0 is commit `977bc0f`. From a clean checkout of it, `make signoff`
+rebuilt both levels to GDS at the pinned eight threads and ran both sign-off runs and every own check, then
+`make release` applied sign-off's release bars (`runs/release_1_0.rst`). The slice passes (`SIGNOFF PASS`, release
+bars too). The top's sign-off leaves `slack` and `electrical` open, and flat timing, the RC fit and the stage
+margins fail. The table below gives that build's figures.
+
+The commits after the release replace the state-out port register with a pair that takes turns
+(`runs/top_st_port_pair.rst`). A top trial built with it to GDS reached setup -107.8 ps at SS over 17 ingress port
+endpoints, against -90.7 ps over 595 endpoints in the release, and its full sign-off has not been run.
 
 The RTL is frozen at commit `2156fc6` (`doc/spec.rst`, "RTL freeze"). Every RTL change after it names its reason
 from a report in the change table there.
@@ -30,19 +32,19 @@ run that made the figure.
 
 | target | result | run |
 | --- | --- | --- |
-| main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO | `runs/closure_build.rst` (commit 69e999f) |
-| main clock, top | missed: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF | `runs/spine_build.rst` (commit 2364c1d) |
-| throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, sign-off's bench in `runs/closure_build.rst` |
+| main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO | `runs/release_1_0.rst` (commit 977bc0f) |
+| main clock, top | missed: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF. With the port register pair after the release: -107.8 ps at SS (17 endpoints), hold -1.1 ps (sign-off's slack check only) | `runs/release_1_0.rst` (commit 977bc0f); `runs/top_st_port_pair.rst` (commit b1f9f67) |
+| throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, sign-off's bench in `runs/release_1_0.rst` |
 | flit latency at most 28 cycles | 26 cycles | bench `test=latency`, as above |
-| SLVT at most 28% of cells | slice 27.29%; top 6.74% | `make vt-check-slice` in `runs/closure_build.rst`; `make vt-check-top` in `runs/spine_build.rst` |
-| slice near-square at 54%, die at most 16,500 um2 | 55.1% placed, die 15,974 um2 | `make slice-check`, sign-off in `runs/closure_build.rst` |
-| top 3:2, channels at most 12 um, die at most 217,000 um2 | 560.2 x 373.7 um (1.499, 209,334 um2), channels 11.856 um | `make top-check` in `runs/spine_build.rst` |
-| insertion delay at most 600 ps, skew 100 ps | met: 573.0 ps and 73.3 ps at SS, 390.9 ps and 50.7 ps at FF (flat timing of both levels; 631.5 and 142.0 ps at SS in the closure build) | `make clock-check` in `runs/spine_build.rst` |
-| scan chains at most about 1,200 flops | flush PASS: slice 4 chains, 3,500 flops; top 44 chains, 40,919 flops | `make scan-check-slice` in `runs/closure_build.rst`; `make scan-check-top` in `runs/spine_build.rst` |
-| static IR drop, 1% slice and 1.5% top | slice passes sign-off's `ir`; top 1.09% VDD, 1.07% VSS at sign-off on the new grid | `runs/closure_build.rst`, `runs/spine_build.rst` |
-| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 88.3% of nets within 10%, WNS 5.4 ps apart; top on the platform's figures, 63.0%, 66.9 ps apart | `make rc-fit-slice` in `runs/closure_build.rst`; `make rc-fit-top` in `runs/spine_build.rst` |
-| stage margins (slice 0/0/0, top 105/30/25 ps) | missed: slice tree -9.7 and global route -3.4 ps; top -5.1, -82.0, -84.2 ps | `runs/closure_build.rst`, `runs/spine_build.rst` |
-| sign-off | slice SIGNOFF PASS; top SIGNOFF FAIL on two pending rows that nothing failed under any more (ir, clocks; both removed), slack and electrical open; DRC and LVS pass | `runs/signoff.csv`, `runs/spine_build.rst` |
+| SLVT at most 28% of cells | slice 27.29%; top 6.74% | `make vt-check-slice`, `make vt-check-top` in `runs/release_1_0.rst` |
+| slice near-square at 54%, die at most 16,500 um2 | 55.1% placed, die 15,974 um2 | `make slice-check`, sign-off in `runs/release_1_0.rst` |
+| top 3:2, channels at most 12 um, die at most 217,000 um2 | 560.2 x 373.7 um (1.499, 209,334 um2), channels 11.856 um | `make top-check` in `runs/release_1_0.rst` |
+| insertion delay at most 600 ps, skew 100 ps | met: 573.0 ps and 73.3 ps at SS, 390.9 ps and 50.7 ps at FF (flat timing of both levels) | `make clock-check` in `runs/release_1_0.rst` |
+| scan chains at most about 1,200 flops | flush PASS: slice 4 chains, 3,500 flops; top 44 chains, 40,919 flops | `make scan-check-slice`, `make scan-check-top` in `runs/release_1_0.rst` |
+| static IR drop, 1% slice and 1.5% top | slice 0.31% VDD, 0.37% VSS; top 1.09% VDD, 1.07% VSS at 286.7 mW | sign-off in `runs/release_1_0.rst` |
+| fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 96.3% of nets within 10%, WNS 27.1 ps apart (flow RC 88.3%, 5.4 ps); top on the platform's figures, 63.0%, 66.9 ps apart | `make rc-fit-slice`, `make rc-fit-top` in `runs/release_1_0.rst` |
+| stage margins (slice 0/0/0, top 105/30/25 ps) | missed: slice tree -9.7 and global route -3.4 ps; top -5.1, -82.0, -84.2 ps | `make margin-check` in `runs/release_1_0.rst` |
+| sign-off | slice SIGNOFF PASS, release bars passed; top SIGNOFF OPEN on slack and electrical, release bars failed on the same two; DRC and LVS pass | `runs/signoff.csv`, `runs/release_1_0.rst` |
 
 ## Size
 
@@ -92,8 +94,7 @@ The slice count stays at eight, since the flit and beat widths divide evenly onl
   LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode and the extracted timing reports, with a
   `MANIFEST`. `make signoff` runs it last.
 - `make release`, after `make signoff` on a clean checkout, runs `signoff run --release` on both levels side by
-  side, each into its own folder under `build/release`, and fails unless both give `SIGNOFF PASS`. It has not been
-  run yet.
+  side, each into its own folder under `build/release`, and fails unless both give `SIGNOFF PASS`.
 - `make model` runs the Murphi models (needs Debian's `rumur`; not part of CI).
 - `make cases` regenerates the vectors with `tests/gen_cases.py`.
 
@@ -119,10 +120,8 @@ Also open:
 - Input and output paths that cross a slice row lose about 55 ps to the derates on a 570 ps tree. A register
   beside each pin, with the crossing timed register to register, would remove that class and adds a stage on each
   port group.
-- The worst setup path runs from `st_out_ready` through the 537-bit select of the state-out port register. Moving
-  that select behind the register (both candidates registered, the choice made by a registered copy of
-  `st_out_ready` at the port) would leave `st_out_ready` only a few flops, but it adds a multiplexer to output
-  paths that had 80 ps to spare in the closure build. It was not made.
-- Release 1.0 (`make signoff` on a clean checkout, then `make release` and `make handoff`) has not been run.
-  `doc/integration.rst` still gives the clean build's figures.
+- The release's worst setup path runs from `st_out_ready` through the 537-bit select of the state-out port register.
+  The port register pair after the release removes that class. Its trial leaves the ingress port registers worst
+  (`grad_offset` into `u_ingress.port_slot`, -107.8 ps), and the state-out outputs at -5.1 ps at global route
+  behind the show select's copies (`runs/top_st_port_pair.rst`).
 - Mutant survivors that no port test reaches are listed in `doc/verification.rst`.
