@@ -106,6 +106,8 @@ Verification of the change
 - The unit test (``tests/top/run.sh``) now counts the loads of both port registers, which must equal the beats
   taken. It passes with 1,920 loads for 1,920 beats and fails on mutant 103 (5,074 loads).
 - The side-by-side run of the old and new module is described in ``doc/spec.rst``.
+- The trial's synthesized netlist (``1_2_yosys.v``) holds ``st_show`` and its 16 copies as 17 separate registers
+  (review finding D6 in ``doc/design_review.rst``).
 
 Next
 ----

@@ -109,11 +109,11 @@ models.
 
 The rows of `signoff/pending`, each with its figure:
 
-- `osu_top:electrical`: 217 pins over the 320 ps slew limit at SS, worst wire21246/A at 461 ps, on port nets across the slice rows (runs/spine_build.rst; 153 in runs/closure_build.rst)
-- `osu_top:slack`: setup -90.7 ps at SS from st_out_ready into u_egress.st_port[60] (595 endpoints), output setup -39.9 ps at ag_data[208] (9 endpoints), setup -2.6 ps at TT from grad_offset[3] (runs/spine_build.rst); port paths across the slice rows lose about 55 ps to derates on a 570 ps tree
-- `flat-timing`: setup WNS -88.1 ps at SS (598 endpoints); hold +11.3 ps at SS and +2.1 ps at FF pass (runs/spine_build.rst)
-- `rc-fit`: slice: 88.3% of 1,915 nets within 10%, WNS 5.4 ps apart (runs/closure_build.rst); top on the platform's figures: 63.0% of 10,676 nets within 10%, WNS 66.9 ps apart (runs/spine_build.rst); port wires across the slice rows have coupling that no per-layer figure follows (doc/timing_checks.rst)
-- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0 (runs/closure_build.rst); top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/spine_build.rst)
+- `osu_top:electrical`: 217 pins over the 320 ps slew limit at SS, worst wire21246/A at 461 ps, on port nets across the slice rows (runs/release_1_0.rst); 190 pins, worst 426 ps, with the state-out port register pair (runs/top_st_port_pair.rst)
+- `osu_top:slack`: setup -90.7 ps at SS from st_out_ready into u_egress.st_port[60] (595 endpoints), output setup -39.9 ps at ag_data[208] (9 endpoints), setup -2.6 ps at TT from grad_offset[3] (runs/release_1_0.rst); with the state-out port register pair, setup -107.8 ps at SS from grad_offset[8] into u_ingress.port_slot[0] (17 ingress port endpoints), outputs met, hold -1.1 ps at FF on one scan path (runs/top_st_port_pair.rst)
+- `flat-timing`: setup WNS -88.1 ps at SS (598 endpoints); hold +11.3 ps at SS and +2.1 ps at FF pass (runs/release_1_0.rst)
+- `rc-fit`: slice with the fitted RC: 96.3% of 1,915 nets within 10%, WNS 27.1 ps apart (88.3% and 5.4 ps with the flow's RC); top on the platform's figures: 63.0% of 10,676 nets within 10%, WNS 66.9 ps apart (runs/release_1_0.rst); port wires across the slice rows have coupling that no per-layer figure follows (doc/timing_checks.rst)
+- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0; top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/release_1_0.rst); +61.5, -14.9 and -106.7 ps at the top with the state-out port register pair (runs/top_st_port_pair.rst)
 
 Also open:
 
