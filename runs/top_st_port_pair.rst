@@ -118,6 +118,14 @@ Next
 - The show select wants more copies (one per eight port bits or so), each placed beside its multiplexers, or the
   multiplexer folded into the output buffer's place.
 
+- The four worst slew pins of the trial (``wire19716``, ``place12543``, ``wire14419``, ``wire19944``) are each the
+  only load of a net that crosses the north slice row, between y = 234 and 371 um. Each driver stands in the north
+  strip and each load at the spine's north edge, and three of the four pairs stand 31 to 67 um apart in x, so the
+  net takes an L of up to 200 um. Two of the drivers are small (the port input buffer ``input113``, a ``BUFx2``, and
+  ``place9547``, a ``BUFx3``), and the other two are ``BUFx16f`` cells whose nets still reach 405 ps. Only these
+  four nets were read. A straight crossing, with the spine-side buffer placed under its strip driver and the strip
+  driver sized for the crossing, is the fix to try next.
+
 Not run
 -------
 
