@@ -100,12 +100,17 @@ the mean late arrival at the eight slice pins plus that latency. ``clock_balance
 - Every leaf is padded to the one target, from the root down, counting the delay already put above it, and a
   second pass catches the leaves that the first one missed. Each delay buffer stands on the cell it drives, so
   that it does not drive the branch wire.
-- The gradient edge registers in the north strip hang on the free taps of their quarters, and their leaves aim
-  ``TOP_CLOCK_STRIP_LEAD_PS`` (30 ps) ahead of the target. Their clock reaches the strip on one long wire through a
-  channel, which is as slow at FF as at SS. Balanced at SS like the spine, they came up to 65 ps after the spine at
-  FF in the edge register trial (``runs/top_edge_registers.rst``), and hold at the pins, whose input delay counts
-  from the spine's mean arrival, then needed 96 ps of delay at FF. The lead stays within the 46.9 ps that sign-off
-  allows a port register from the mean arrival.
+- The gradient edge registers in the north strip have taps of their own, one for each gap of the north slice row
+  that is nearest some of them (``cts.tcl``). Each tap buffer stands beside a column buffer and feeds a repeater
+  at the spine's edge under its gap. A riser runs from there straight up the gap to a strip buffer and a root
+  buffer at the strip's lowest row, and the root drives one leaf buffer for every ``TOP_CLOCK_STRIP_LEAF_SINKS``
+  (24) registers. The feeds and risers are fixed like the trunk. The tree builder does not build these trees,
+  because its latency balancing tried to delay them to the spine's on the fixed riser (RSZ-3006).
+- The strip's taps and leaves aim ``TOP_CLOCK_STRIP_LEAD_PS`` (10 ps) ahead of the slices' registers, which are
+  most of the die's, not at the spine's target. On the free taps the strip came last at SS (604.1 ps) and 70 ps
+  after the mean at FF, which broke the port window and hold at the pins (``runs/top_edge_registers.rst``). With
+  a lead of 30 ps the strip came at 486 to 510 ps at SS and hold at the pins was met at the tree, but the spread
+  over both levels grew to 107.1 ps against the spine's latest leaf (``runs/top_strip_taps.rst``).
 
 On the tree of one placement (``TOP_SLICE_LATENCY_PS`` = 275, estimated parasitics), this took the top's registers
 from a spread of 104.6 ps to 28.9 ps at SS (76.6 to 30.6 ps at FF), and the 1,220 registers on port paths from

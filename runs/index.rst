@@ -409,3 +409,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - 0
      - sign-off's slack and electrical checks alone: 9 setup and 85 hold endpoints, 229 slew pins
+   * - strip clock taps, lead 10 ps (``runs/top_strip_taps.rst``)
+     - clock tree
+     - -21.6
+     - -120.4
+     - +7.9
+     -
+     -
+     - edge registers 509.9 to 521.0 ps at SS, skew over both levels 93.7 ps; not routed

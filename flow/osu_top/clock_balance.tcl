@@ -1,6 +1,6 @@
 # ORFS sources this file inside a procedure, so the procedures below share
 # these through the global scope.
-global block groups delay_cell delay_count target
+global block groups delay_cell delay_count target strip_target
 set block [ord::get_db_block]
 set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
 set_cmd_units -time ps
@@ -187,6 +187,12 @@ set slice_mean [expr {[tcl::mathop::+ {*}$slice_arrivals] / [llength $slice_arri
 source $::env(TOP_FLOW)/slice_latency.tcl
 set latency [slice_latency]
 set target [expr {$slice_mean + $latency}]
+
+# The edge registers aim TOP_CLOCK_STRIP_LEAD_PS ahead of the slices'
+# registers, which are most of the die's, so that they stay within the port
+# window around the mean at every corner and come early at FF, where hold at
+# the pins binds.
+set strip_target [expr {$target - $::env(TOP_CLOCK_STRIP_LEAD_PS)}]
 utl::info FLW 931 [format "Slice clock pins: %.1f to %.1f ps, slice latency %.1f ps, target at the spine's registers %.1f ps" \
     [tcl::mathfunc::min {*}$slice_arrivals] [tcl::mathfunc::max {*}$slice_arrivals] $latency $target]
 
@@ -201,9 +207,16 @@ foreach name [list clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_trunk_3 clk_trunk_4 c
 utl::info FLW 935 "Trunk buffer outputs (late, ps): [join $stages {, }]"
 
 # REGISTER GROUPS
-# One free group for each quarter's free tap; the gates of each quarter's
-# gate tap, each with its own group.
+# One free group for each quarter's free tap and one for each strip tap; the
+# gates of each quarter's gate tap, each with its own group.
 set groups [dict create]
+set strips [dict create]
+for {set index 0} {$index < 8} {incr index} {
+    set net [$block findNet clk_strip_$index]
+    if {$net ne "NULL"} {
+        dict set strips strip_$index [clock_sinks $net]
+    }
+}
 set gates {}
 set quarter_gates [dict create]
 for {set index 0} {$index < 8} {incr index} {
@@ -271,6 +284,7 @@ set delay_count 0
 # target, the target moves to that leaf, and the slices then come early by
 # the difference.
 set latest_leaves [dict map {name iterms} $groups { latest_leaf $name }]
+set groups [dict merge $groups $strips]
 set latest [tcl::mathfunc::max {*}[dict values $latest_leaves]]
 if {$latest > $target} {
     utl::warn FLW 938 [format "Spine leaf at %.1f ps, later than the target %.1f ps; target moved" $latest $target]
@@ -280,14 +294,17 @@ if {$latest > $target} {
 # FREE TAPS
 # Each quarter's free tap delays its registers as one, as far as their latest
 # leaf allows. The leaves take the rest of the way one by one.
-proc pad_tap {net_name latest_proc} {
+proc pad_tap {net_name latest_proc {goal ""}} {
+    if {$goal eq ""} {
+        set goal $::target
+    }
     # Until a buffer has been measured, one is assumed to add 20 ps, so that
     # a tap within that of the target is left alone: a first buffer added on
     # any gap took two gate taps 23 ps past the target.
     set added 0
     set step 20.0
     set latest [uplevel #0 $latest_proc]
-    while {$::target - $latest > max($step, 1.0) && $added < 40} {
+    while {$goal - $latest > max($step, 1.0) && $added < 40} {
         insert_buffer -net $net_name -buffer_cell $::delay_cell \
             -buffer_name ${net_name}_delay_$added -net_name ${net_name}_delay_$added
         estimate_parasitics -placement
@@ -302,6 +319,12 @@ for {set index 0} {$index < 8} {incr index} {
     if {![dict exists $groups free_$index]} continue
     lassign [pad_tap clk_spine_free_$index [list latest_leaf free_$index]] added latest
     utl::info FLW 932 [format "Free tap %d: %d delay buffers, latest free leaf %.1f ps" $index $added $latest]
+}
+
+dict for {name iterms} $strips {
+    lassign [pad_tap clk_$name [list latest_leaf $name] $strip_target] added latest
+    utl::info FLW 944 [format "Strip tap %s: %d delay buffers, latest edge leaf %.1f ps (target %.1f ps)" \
+        [string range $name 6 end] $added $latest $strip_target]
 }
 
 # GATE TAPS
@@ -342,14 +365,11 @@ estimate_parasitics -placement
 
 # EVERY LEAF
 # Every leaf now gets the whole buffers that bring its mean nearest the
-# target. Leaves of the edge registers in the north strip aim
-# TOP_CLOCK_STRIP_LEAD_PS earlier. Their clock crosses the north slice row
-# on one long wire, so balanced at SS they came 65 ps after the spine at FF,
-# and hold at the pins then needed 96 ps of delay at FF, which cost the pin's
-# setup at SS (-18.7 ps, runs/top_edge_registers.rst). Some leaves drive other leaves too (the repair's wire buffers and
-# the split buffers), so a leaf counts the buffers already put ahead of the
-# leaves above it, and leaves are taken from the root down. The second pass
-# catches leaves that the measured step missed.
+# target, and the leaves of the edge registers the strip's target. Some
+# leaves drive other leaves too (the repair's wire buffers and the split
+# buffers), so a leaf counts the buffers already put ahead of the leaves
+# above it, and leaves are taken from the root down. The second pass catches
+# leaves that the measured step missed.
 proc leaves_above {name} {
     set above {}
     set inst [$::block findInst $name]
@@ -382,7 +402,7 @@ foreach pass {1 2} {
             set leaf_target $target
             if {[llength [lsearch -all -not -glob [lmap iterm $members {[$iterm getInst] getName}] \
                     {*u_ingress.edge_*}]] == 0} {
-                set leaf_target [expr {$target - $::env(TOP_CLOCK_STRIP_LEAD_PS)}]
+                set leaf_target $strip_target
             }
             if {$leaf_step == 0.0} {
                 if {$leaf_target - $mean < 20.0} continue

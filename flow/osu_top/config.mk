@@ -114,9 +114,11 @@ export TOP_CLOCK_TREE_CELL = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export TOP_CLOCK_BRANCH_SPAN_UM = 60
 export TOP_CLOCK_LEAF_SPAN_UM = 40
-# The edge registers' leaves aim this far ahead of the spine's target, within
-# the 46.9 ps that sign-off allows a port register from the mean arrival.
-export TOP_CLOCK_STRIP_LEAD_PS = 30
+# The edge registers aim this far ahead of the slices' registers at SS,
+# within the 46.9 ps that sign-off allows a port register from the mean.
+export TOP_CLOCK_STRIP_LEAD_PS = 10
+# Edge registers on one leaf buffer of a strip tap (cts.tcl)
+export TOP_CLOCK_STRIP_LEAF_SINKS = 24
 # A clock gate's registers are split into parts no wider than the span, of
 # no fewer than the minimum count, each behind a copy of the gate (cts.tcl).
 export TOP_CLOCK_GATE_SPAN_UM = 60
@@ -131,12 +133,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # ROUTING
-# Crossings of a slice row estimated at TOP_CROSSING_RULE_UM or longer get
-# double spacing (grt_crossings.tcl). On all of them the south row's channels
-# would need about 2,100 of their 2,460 vertical tracks. The edge register
-# trial's placement has 1,666 crossings, 1,317 of them at 180 um or more.
+# Nets that span TOP_CROSSING_RULE_UM or more of a slice row's 126.6 um get
+# double spacing (grt_crossings.tcl). On every crossing the south row's
+# channels would need about 2,100 of their 2,460 vertical tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_setup.tcl
-export TOP_CROSSING_RULE_UM = 180
+export TOP_CROSSING_RULE_UM = 100
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_done.tcl
 # Vt ECO on the routed top, in the fill step ahead of the final report
 # (flow/common/eco_vt.tcl), as on the slice.

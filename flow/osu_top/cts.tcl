@@ -247,6 +247,78 @@ foreach iterm $gate_pins {
     }
 }
 
+# NORTH STRIP
+# The edge registers (u_ingress.edge_*) stand in the north strip, beyond the
+# north slice row. On the free taps their clock left the spine's tree at its
+# last level and crossed the row on one wire, so they came last at SS (604.1
+# ps) and 70 ps after the mean at FF, and hold at the pins could not be met
+# (runs/top_edge_registers.rst). Each group of them now has a tap of its own
+# beside a column buffer, which feeds a repeater at the spine's edge below
+# the nearest gap of the north row. From there a riser runs straight up the
+# gap to a buffer at the strip's lowest row. That buffer drives only a root
+# buffer beside it, so that the delay buffers of clock_balance.tcl drive one
+# near load, and the root drives one leaf buffer for every
+# TOP_CLOCK_STRIP_LEAF_SINKS registers in x order. The strip's trees are
+# built here and not by the tree builder, whose latency balancing tried to
+# delay them to the spine's ahead of the strip buffers and stopped on the
+# fixed riser (RSZ-3006).
+source $::env(TOP_FLOW)/spine.tcl
+set gap_edges [list [um [[$block getDieArea] xMin]] [um [[$block getDieArea] xMax]]]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] >= $spine_high} {
+        lappend gap_edges [um [$box xMin]] [um [$box xMax]]
+    }
+}
+set gap_xs {}
+foreach {low high} [lsort -real $gap_edges] {
+    lappend gap_xs [expr {($low + $high) / 2}]
+}
+
+set strip_groups [dict create]
+set spine_free {}
+foreach iterm $free_pins {
+    if {![string match {*u_ingress.edge_*} [[$iterm getInst] getName]]} {
+        lappend spine_free $iterm
+        continue
+    }
+    set x [lindex [pin_location $iterm] 0]
+    set nearest 0
+    foreach gap_x $gap_xs {
+        if {abs($gap_x - $x) < abs([lindex $gap_xs $nearest] - $x)} {
+            set nearest [lsearch -exact $gap_xs $gap_x]
+        }
+    }
+    dict lappend strip_groups $nearest $iterm
+}
+set free_pins $spine_free
+
+set strip_y [expr {[um $slice_top] + 0.5}]
+set strip_nets {}
+dict for {index members} $strip_groups {
+    set gap_x [lindex $gap_xs $index]
+    set quarter [quarter_of $gap_x]
+    set column_x [lindex $column_xs $quarter]
+    set feed_net [tree_buffer clk_strip_feed_$index [expr {$column_x + 3.0}] [expr {$centre_y - 1.0}] \
+        [$block findNet clk_htree_column_$quarter]]
+    set rise_net [tree_buffer clk_strip_rise_$index $gap_x [expr {[um $spine_high] - 0.5}] $feed_net]
+    set strip_net [tree_buffer clk_strip_$index $gap_x $strip_y $rise_net]
+    set net [tree_buffer clk_strip_${index}_root $gap_x $strip_y $strip_net]
+    set order [lsort -real -index 0 [lmap iterm $members {list [lindex [pin_location $iterm] 0] $iterm}]]
+    set leaves [expr {int(ceil([llength $order] / double($::env(TOP_CLOCK_STRIP_LEAF_SINKS))))}]
+    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+        set first [expr {$leaf * [llength $order] / $leaves}]
+        set last [expr {($leaf + 1) * [llength $order] / $leaves - 1}]
+        set cluster [lmap entry [lrange $order $first $last] {lindex $entry 1}]
+        lassign [centroid $cluster] x y
+        set leaf_net [tree_buffer clk_strip_${index}_leaf_$leaf $x $y $net]
+        foreach iterm $cluster {
+            $iterm connect $leaf_net
+        }
+    }
+    lappend strip_nets $strip_net
+}
+
 set quarter_free [dict create]
 foreach iterm $free_pins {
     dict lappend quarter_free [quarter_of [lindex [pin_location $iterm] 0]] $iterm
@@ -280,9 +352,10 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set gate_pins [concat {*}[dict values $quarter_gates]]
 
-# The trunk and H-tree are complete as placed, so no later repair may buffer them.
+# The trunk, H-tree and strip risers are complete as placed, so no later
+# repair may buffer them.
 foreach net [$block getNets] {
-    if {[regexp {^clk_(trunk|htree)_} [$net getName]]} {
+    if {[regexp {^clk_(trunk|htree|strip_(feed|rise))_} [$net getName]]} {
         $net setDoNotTouch 1
     }
 }
@@ -302,7 +375,7 @@ foreach name {M4 M5 M6 M7} {
 }
 create_ndr -name clk_trunk -width $widths -spacing $spacings
 foreach net [$block getNets] {
-    if {[$net getName] eq "clk" || [regexp {^clk_(trunk|htree)_} [$net getName]]} {
+    if {[$net getName] eq "clk" || [regexp {^clk_(trunk|htree|strip_(feed|rise))_} [$net getName]]} {
         assign_ndr -ndr clk_trunk -net [$net getName]
     }
 }
@@ -336,4 +409,5 @@ set_wire_rc -clock -layers {M6 M7}
 
 utl::info FLW 930 "Clock trunk: [expr {$segments + 1}] buffers over [format %.1f $trunk_length] um\
     from the first row, H-tree to [llength $slice_pins] slices, [llength $gate_pins] gates and\
-    [llength $free_pins] free registers on the spine taps of four quarters, $copies gate copies."
+    [llength $free_pins] free registers on the spine taps of four quarters, $copies gate copies,\
+    [llength $strip_nets] strip taps for [llength [concat {*}[dict values $strip_groups]]] edge registers."

@@ -1,0 +1,114 @@
+Top trial: strip clock taps and crossing rule by span
+=====================================================
+
+The edge register trial (``runs/top_edge_registers.rst``) left the gradient pins' hold as the top's main miss.
+Sign-off's ``clocks`` check on that build failed as well, on the same registers, which the record had not listed::
+
+    fail hold/func/FF: -0.027006 ns (at least 0), grad_offset[2] to u_ingress.edge_offset[2]$_DFF_P_/D; 85 of 29223 endpoints miss, by 0.7855 ns in all
+    fail port_skew/func/SS/clk: 0.052588 ns (at most 0.046875), u_ingress.edge_offset[0]$_DFF_P_/CLK at 0.567, mean 0.5144; 41 of 2245 port registers over
+    fail port_skew/func/FF/clk: 0.069715 ns (at most 0.046875), u_ingress.edge_offset[0]$_DFF_P_/CLK at 0.4101, mean 0.3404; 177 of 2245 port registers over
+
+Cause
+-----
+
+The edge registers hung on the spine's free taps. Their clock left the spine's tree at its last level and crossed
+the north slice row on one wire (``wire15712``, 87.6 ps at FF with its buffer), so they came last at every corner.
+The FF hold path into ``u_ingress.edge_offset[2]`` shows it. The input delay counts from the reference register's
+early arrival, 316.7 ps, and the edge register's late arrival was 436.3 ps. The path needed about 120 ps of delay
+at FF, and its ten hold buffers still left -27.0 ps. Balanced at SS against the spine, the registers could not
+also come early enough at FF, because the crossing wire is as slow at FF as at SS.
+
+Fix
+---
+
+Each group of edge registers nearest one gap of the north slice row now has a tap of its own (``cts.tcl``). The
+tap buffer beside a column buffer feeds a repeater at the spine's edge under the gap. A riser runs from there up
+the gap to a strip buffer and a root buffer at the strip's lowest row, and the root drives one leaf buffer for every
+24 registers. The feeds and risers are fixed like the trunk. The strip's taps and leaves aim
+``TOP_CLOCK_STRIP_LEAD_PS`` ahead of the slices' registers instead of at the spine's target
+(``clock_balance.tcl``).
+
+Three attempts stopped on the way and shaped the scripts:
+
+- With the strip nets in the tree builder's list, its latency balancing tried to put delay buffers on the fixed
+  riser (``[ERROR RSZ-3006] Failed to insert buffer before loads for net clk_strip_rise_2``). Neither a repeater on
+  the riser nor ``-no_insertion_delay`` avoided it. The strip's trees are now built by the script.
+- The first tap delay went on the strip buffer's output and drove the whole strip. Strip 1 then came at 556.8 ps
+  against a target of 498.4 ps. The strip buffer now drives only the root buffer beside it.
+- The crossing rule with M3 in the spacing list stopped global routing after the 41-minute repair
+  (``[ERROR ODB-1006] Spacing values [M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064] are malformed``). The rule is
+  back to M4 to M7.
+
+The crossing rule now holds every net whose pins span 100 um or more of a slice row's 126.6 um
+(``TOP_CROSSING_RULE_UM``), and not the nets estimated at 180 um or longer. The old rule missed the straight
+crossings that the repair at global route had cut between a spine buffer and a strip buffer, and kept only 532 of
+1,666 crossings. Run alone on the edge register trial's tree database (``grt_setup.tcl``, then
+``grt_crossings.tcl``), the new rule held 1,670 nets, and global routing gave no overflow. It has not yet run after
+the repair at global route, where the split crossings appear.
+
+Results at the tree
+-------------------
+
+Each run built the tree on the edge register trial's placement, at eight threads under ``nice``, in build folders of
+its own, and read the stage reports (``make top-stage-timing``). Setup is at SS and hold at FF, on estimated
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - tree, stage estimate
+     - edge register trial (free taps)
+     - strip taps, lead 30 ps
+     - strip taps, lead 10 ps (committed)
+   * - setup at SS
+     - -21.6 ps, TNS -102.2 ps
+     - -17.5 ps, TNS -96.2 ps
+     - -21.6 ps, TNS -120.4 ps
+   * - hold at FF
+     - +7.8 ps
+     - +7.9 ps
+     - +7.9 ps
+   * - edge registers at SS
+     - 573.0 to 598.3 ps (first tree)
+     - 486.2 to 509.8 ps
+     - 509.9 to 521.0 ps
+   * - top registers, both levels at SS
+     - insertion 591.3 ps, skew 89.9 ps
+     - 486.2 to 593.3 ps, skew 107.1 ps
+     - 499.6 to 593.3 ps, skew 93.7 ps
+   * - hold buffers at the tree
+     - 4,392
+     - 3,502
+     - 3,723
+
+With the 30 ps lead, the hold paths at the pins needed two buffers. In a separate session on that tree, the worst
+one (``grad_offset[4]``) met hold by +9.3 ps at FF, with the edge register's clock at 337.4 ps against the
+reference's 319.9 ps. The spread over both levels then reached 107.1 ps, because the spine's latest leaf stays at
+593.3 ps. The committed lead of 10 ps keeps that spread at 93.7 ps, and hold at FF is still met at the tree.
+
+The tree's setup misses are the same class as before: ``st_out_ready`` into the advance and show select copies
+(``u_egress.advance_copy[4]``, -21.6 ps). Their capture clock comes 50 to 64 ps before the input's reference
+register, so the copies' placement and clocking stay the next fix for this class.
+
+Other checks on the edge register build
+---------------------------------------
+
+On the edge register trial's routed databases and the release's slice:
+
+- ``make scan-check-top`` passed, with the slice database given by path::
+
+      PASS scan flush, 45 chains, 41757 flops, 2354 cycles at 100 MHz
+
+- ``make flat-timing`` on the sessions of its clock check failed::
+
+      FAIL flat_timing slow: setup WNS -22.8 ps, hold WNS 12.1 ps
+      FAIL flat_timing fast: setup WNS 139.5 ps, hold WNS -19.1 ps
+
+Not run
+-------
+
+Global route, detailed route and sign-off did not run with the strip taps. The session ended after the trees, so
+hold at the pins after routing, the port window and the clock check over both levels are still to be measured.
+The RC fit, the margin check and the full sign-off were not run on either trial. The change to the clock structure
+has had no fresh review yet.
