@@ -82,9 +82,9 @@ parasitics.
      - 3,502
      - 3,723
 
-With the 30 ps lead, the hold paths at the pins needed two buffers. In a separate session on that tree, the worst
-one (``grad_offset[4]``) met hold by +9.3 ps at FF, with the edge register's clock at 337.4 ps against the
-reference's 319.9 ps. The spread over both levels then reached 107.1 ps, because the spine's latest leaf stays at
+With the 30 ps lead, the hold paths at the pins needed two buffers. In a separate session on the first tree with
+that lead (before the root buffer, whose strip 2 had no tap delay either), the worst one (``grad_offset[4]``) met
+hold by +9.3 ps at FF, with the edge register's clock at 337.4 ps against the reference's 319.9 ps. The spread over both levels then reached 107.1 ps, because the spine's latest leaf stays at
 593.3 ps. The committed lead of 10 ps keeps that spread at 93.7 ps, and hold at FF is still met at the tree.
 
 The tree's setup misses are the same class as before: ``st_out_ready`` into the advance and show select copies
