@@ -90,6 +90,8 @@ the mean late arrival at the eight slice pins plus that latency. ``clock_balance
   at the widest gap between its registers. The builder and its long-wire repair leave a few leaves over 130 um wide,
   whose far registers come 100 ps late with 88 ps of clock slew. A split at the middle register instead left one
   leaf of the second pass's routed top 139 um wide, with 101 ps of clock slew at TT.
+  Clock gates stay on their net. A split ahead of a gate adds a buffer to its whole tree, and on the placement of
+  ``runs/top_ready_pin.rst`` one such gate (``u_egress.u_tag_gate``) set the latest leaf at 598.6 ps.
 - Registers on a net that also drives clock buffers get a leaf buffer of their own at their centre (FLW 943).
   Otherwise a delay put ahead of the parent delays a leaf below it that was already padded.
 - The target is raised to the latest leaf before any delay, if that leaf comes later (FLW 938). The slices then
@@ -97,20 +99,24 @@ the mean late arrival at the eight slice pins plus that latency. ``clock_balance
 - Each tap is delayed only as far as the latest leaf of its groups allows, and each clock gate is then clocked
   later by whole delay buffers, up to its own latest leaf. A tap gets a first delay buffer only when its latest
   leaf is more than 20 ps short of the target, since one buffer adds about 25 ps.
-- Every leaf is padded to the one target, from the root down, counting the delay already put above it, and a
-  second pass catches the leaves that the first one missed. Each delay buffer stands on the cell it drives, so
-  that it does not drive the branch wire.
-- The gradient edge registers in the north strip have taps of their own, one for each gap of the north slice row
-  that is nearest some of them (``cts.tcl``). Each tap buffer stands beside a column buffer and feeds a repeater
-  at the spine's edge under its gap. A riser runs from there straight up the gap to a strip buffer and a root
-  buffer at the strip's lowest row, and the root drives one leaf buffer for every ``TOP_CLOCK_STRIP_LEAF_SINKS``
-  (24) registers. The feeds and risers are fixed like the trunk. The tree builder does not build these trees,
-  because its latency balancing tried to delay them to the spine's on the fixed riser (RSZ-3006).
-- The strip's taps and leaves aim ``TOP_CLOCK_STRIP_LEAD_PS`` (10 ps) ahead of the slices' registers, which are
-  most of the die's, not at the spine's target. On the free taps the strip came last at SS (604.1 ps) and 70 ps
-  after the mean at FF, which broke the port window and hold at the pins (``runs/top_edge_registers.rst``). With
-  a lead of 30 ps the strip came at 486 to 510 ps at SS and hold at the pins was met at the tree, but the spread
-  over both levels grew to 107.1 ps against the spine's latest leaf (``runs/top_strip_taps.rst``).
+- Every leaf is padded up to the one target by whole delay buffers, never past it, from the root down, counting the
+  delay already put above it, and a second pass catches the leaves that the first one missed. Rounding to the nearest
+  buffer took leaves up to 14.7 ps past the target (``runs/top_ready_pin.rst``). Each delay buffer stands on the cell
+  it drives, so that it does not drive the branch wire.
+- The gradient edge registers in the north strip have taps of their own, one for each gap of the north slice row that
+  is nearest some of them (``cts.tcl``). The stretches between the die edges and the outer slices count as gaps too,
+  but no group has been nearest one on any placement so far. Each tap buffer stands beside a column buffer and feeds a
+  repeater at the spine's edge under its gap. A riser runs from there straight up the gap to a strip buffer and a root
+  buffer at the strip's lowest row, and the root drives one leaf buffer for every ``TOP_CLOCK_STRIP_LEAF_SINKS`` (24)
+  registers. The feeds and risers are fixed like the trunk. The tree builder does not build these trees, because its
+  latency balancing tried to delay them to the spine's on the fixed riser (RSZ-3006).
+- The strip's taps and leaves aim ``TOP_CLOCK_STRIP_LEAD_PS`` (25 ps) ahead of the spine's target, taken after the
+  target has been raised to the latest leaf (FLW 946). Sign-off's port window is 46.9 ps either side of the mean
+  over the top's own registers, and the slices' registers are not part of that mean. On the free taps the strip
+  came last at SS (604.1 ps) and 70 ps after the mean at FF, which broke the port window and hold at the pins
+  (``runs/top_edge_registers.rst``). Aimed 10 ps ahead of the slices' registers instead, it came 51 to 62 ps ahead
+  of the spine's mean at the tree (``runs/top_strip_taps.rst``). The lead leaves room for a strip that comes later
+  after routing and makes hold at the pins easier at FF.
 
 On the tree of one placement (``TOP_SLICE_LATENCY_PS`` = 275, estimated parasitics), this took the top's registers
 from a spread of 104.6 ps to 28.9 ps at SS (76.6 to 30.6 ps at FF), and the 1,220 registers on port paths from

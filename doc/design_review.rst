@@ -336,3 +336,60 @@ scripts changed while it read them, so some findings name a version that no long
      - note
      - ``doc/scan.rst`` describes the group. The chains are not cut at the group's ends.
      - ``make scan-check-top``
+
+Review of the strip clock taps
+------------------------------
+
+The strip clock taps of the gradient edge registers and the crossing rule by row span (``doc/clock.rst``,
+``runs/top_strip_taps.rst``) were given with the requirements, the plan, the flow scripts and the trial records to
+a reviewer who had no part in them. It read sign-off's help and the SDC's mean arrival procedure, and ran no flow
+and no probe. Figures in the failing cases are its estimates from the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Sign-off's port window is centred on the mean over the top's own registers, and the slices' registers are
+       not part of it. The strip aimed 10 ps ahead of the slices' registers, before the target floor raised the
+       spine's target, so the edge registers came 51 to 62 ps ahead of the spine's mean at the tree, outside the
+       46.9 ps window.
+     - serious
+     - The strip's target is taken after the floor, ``TOP_CLOCK_STRIP_LEAD_PS`` (25 ps) ahead of the spine's
+       target. On the ready pin trial's tree the edge registers came 26 to 37 ps ahead of the mean.
+     - ``runs/top_ready_pin.rst`` (tree); sign-off ``clocks`` on its routed top
+   * - T2
+     - The lead is set at SS on the tree's estimate. The strip's path has about 250 um of clock wire that no spine
+       path has, so it can drift against the spine after routing and at FF, as the free taps did (52.6 ps after
+       the mean at SS and 69.7 ps at FF after extraction). One SS lead may not suit the window at every corner,
+       hold at the pins at FF and the skew over both levels at once.
+     - serious (estimate)
+     - The strip trials are routed and the edge registers' offsets read at SS, TT and FF from sign-off's
+       ``clocks`` check before the lead is changed again.
+     - sign-off ``clocks`` and ``slack`` on the routed trials; ``make clock-check``
+   * - T3
+     - Hold on the crossing from the edge registers to the port registers is repaired at global route before the
+       crossing rule routes those nets again with double spacing, which lowers their coupling and their minimum
+       delay. No repair follows before detailed routing.
+     - minor
+     - Hold on ``u_ingress.port_*`` is read in the global-route stage report at FF and in sign-off's hold check.
+       With the strip moved to the spine (T1) the launch no longer leads the capture by the old gap.
+     - ``make top-stage-timing`` at global route; sign-off ``slack`` on the routed trials
+   * - T4
+     - The plan spoke of the gaps between the north slices, but ``cts.tcl`` also counts the die edges, so a group
+       nearest an edge would get a riser beside the outer slice, where there are no rows. The wide-leaf split can
+       add a buffer level to some strip leaves, and the strip adds about 34 SLVT buffers to the trunk's.
+     - note
+     - No group has been nearest a die edge on any placement so far (three strip taps). The wide-leaf split and
+       the strip's padding order are as in the scripts.
+     - none
+   * - T5
+     - E4 and E5 and the edge register record still describe the 30 ps lead against the spine's target.
+     - note
+     - They describe that trial, which used that lead. ``doc/clock.rst`` gives the present lead and reference.
+     - none

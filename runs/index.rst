@@ -417,3 +417,27 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - edge registers 509.9 to 521.0 ps at SS, skew over both levels 93.7 ps; not routed
+   * - strip clock taps, lead 10 ps (``runs/top_strip_taps.rst``)
+     - global route
+     - -11.7
+     - -59.1
+     - +6.9
+     - 0
+     -
+     - 1,670 crossings ruled after the repair; skew over both levels 113.8 ps, insertion 612.1 ps on the stage estimate
+   * - state-out ready pin, old balance (``runs/top_ready_pin.rst``)
+     - clock tree
+     - -3.4
+     - -3.4
+     - +7.6
+     -
+     -
+     - spine's latest leaf 598.6 ps; insertion 613.3 ps, skew 113.4 ps
+   * - state-out ready pin, strip after the floor, no overshoot (``runs/top_ready_pin.rst``)
+     - clock tree
+     - +6.2
+     - 0
+     - +8.1
+     -
+     -
+     - insertion 583.2 ps, skew 83.4 ps; edge registers 26 to 37 ps ahead of the spine's mean

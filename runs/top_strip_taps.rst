@@ -91,6 +91,22 @@ The tree's setup misses are the same class as before: ``st_out_ready`` into the 
 (``u_egress.advance_copy[4]``, -21.6 ps). Their capture clock comes 50 to 64 ps before the input's reference
 register, so the copies' placement and clocking stay the next fix for this class.
 
+Global route
+------------
+
+The committed tree (lead 10 ps) was routed globally in a later session, on the same placement and build folders.
+The crossing rule held 1,670 nets after the repair at global route, with no overflow, and the stage report found no
+slew, capacitance or fanout violation::
+
+    grt: double spacing on 1670 nets across at least 100 um of a slice row
+    5_1_grt_slow max: WNS -11.7 ps, TNS -59.1 ps
+    5_1_grt_fast min: WNS 6.9 ps, TNS 0.0 ps
+    clock both levels (slice latency 174.8 to 224.3 ps): insertion 498.2 to 612.1 ps, skew 113.8 ps
+
+On the global route's parasitics the spine's registers came 16.6 ps later on average than at the tree, and the
+latest at 612.1 ps, past the 600 ps limit. A review of the change found that the strip aimed at the wrong reference
+for the port window (T1 in ``doc/design_review.rst``). Both are taken up in ``runs/top_ready_pin.rst``.
+
 Other checks on the edge register build
 ---------------------------------------
 
@@ -108,7 +124,7 @@ On the edge register trial's routed databases and the release's slice:
 Not run
 -------
 
-Global route, detailed route and sign-off did not run with the strip taps. The session ended after the trees, so
-hold at the pins after routing, the port window and the clock check over both levels are still to be measured.
-The RC fit, the margin check and the full sign-off were not run on either trial. The change to the clock structure
-has had no fresh review yet.
+The first session ended after the trees. Global route ran later (above), and detailed routing was started on
+this tree alongside the next trial. The RC fit, the margin
+check and the full sign-off were not run on either trial. The change to the clock structure was reviewed afterwards
+(T1 to T5 in ``doc/design_review.rst``).

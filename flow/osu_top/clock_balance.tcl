@@ -50,12 +50,15 @@ utl::info FLW 936 "Wide clock branches split: [expr {$split / 2}]"
 # of clock slew at TT), and on one placement gave 158 ps of skew at the tree
 # against 133 at the gap. Repeating the split on the new leaves gave 154 ps,
 # so it runs once.
+# Clock gates stay on their net. A split ahead of a gate adds a buffer to
+# its whole tree, and on one placement such a gate (u_egress.u_tag_gate)
+# gave the spine's latest leaf, which the whole spine is padded to.
 set leaf_split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
             lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
         }
     }
@@ -188,11 +191,6 @@ source $::env(TOP_FLOW)/slice_latency.tcl
 set latency [slice_latency]
 set target [expr {$slice_mean + $latency}]
 
-# The edge registers aim TOP_CLOCK_STRIP_LEAD_PS ahead of the slices'
-# registers, which are most of the die's, so that they stay within the port
-# window around the mean at every corner and come early at FF, where hold at
-# the pins binds.
-set strip_target [expr {$target - $::env(TOP_CLOCK_STRIP_LEAD_PS)}]
 utl::info FLW 931 [format "Slice clock pins: %.1f to %.1f ps, slice latency %.1f ps, target at the spine's registers %.1f ps" \
     [tcl::mathfunc::min {*}$slice_arrivals] [tcl::mathfunc::max {*}$slice_arrivals] $latency $target]
 
@@ -291,6 +289,15 @@ if {$latest > $target} {
     set target $latest
 }
 
+# STRIP TARGET
+# Sign-off's port window is centred on the mean over the top's own
+# registers, which the slices' registers are not part of, so the edge
+# registers aim TOP_CLOCK_STRIP_LEAD_PS ahead of the spine's target as it
+# stands after the floor. The lead keeps them inside the window if the
+# strip's wire comes later after routing, and eases hold at the pins at FF.
+set strip_target [expr {$target - $::env(TOP_CLOCK_STRIP_LEAD_PS)}]
+utl::info FLW 946 [format "Strip target %.1f ps, %.1f ps ahead of the spine's target" $strip_target $::env(TOP_CLOCK_STRIP_LEAD_PS)]
+
 # FREE TAPS
 # Each quarter's free tap delays its registers as one, as far as their latest
 # leaf allows. The leaves take the rest of the way one by one.
@@ -364,8 +371,10 @@ foreach iterm $gates {
 estimate_parasitics -placement
 
 # EVERY LEAF
-# Every leaf now gets the whole buffers that bring its mean nearest the
-# target, and the leaves of the edge registers the strip's target. Some
+# Every leaf now gets the whole buffers that bring its mean up to the
+# target without passing it, and the leaves of the edge registers up to the
+# strip's target. Rounding to the nearest buffer took some leaves 13 ps past
+# the target, and the latest leaf sets the insertion delay. Some
 # leaves drive other leaves too (the repair's wire buffers and the split
 # buffers), so a leaf counts the buffers already put ahead of the leaves
 # above it, and leaves are taken from the root down. The second pass catches
@@ -417,7 +426,7 @@ foreach pass {1 2} {
                     set mean [expr {$mean + [dict get $padding $upper] * $leaf_step}]
                 }
             }
-            set count [expr {int(round(($leaf_target - $mean) / $leaf_step))}]
+            set count [expr {int(floor(($leaf_target - $mean) / $leaf_step))}]
             if {$count > 0} {
                 delay_ahead $leaf A clk_leaf_delay $count
                 incr leaf_delays $count

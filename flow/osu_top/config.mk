@@ -114,9 +114,9 @@ export TOP_CLOCK_TREE_CELL = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export TOP_CLOCK_BRANCH_SPAN_UM = 60
 export TOP_CLOCK_LEAF_SPAN_UM = 40
-# The edge registers aim this far ahead of the slices' registers at SS,
+# The edge registers aim this far ahead of the spine's registers at SS,
 # within the 46.9 ps that sign-off allows a port register from the mean.
-export TOP_CLOCK_STRIP_LEAD_PS = 10
+export TOP_CLOCK_STRIP_LEAD_PS = 25
 # Edge registers on one leaf buffer of a strip tap (cts.tcl)
 export TOP_CLOCK_STRIP_LEAF_SINKS = 24
 # A clock gate's registers are split into parts no wider than the span, of

@@ -1,0 +1,95 @@
+Top trial: state-out ready pin and strip target
+===============================================
+
+The strip tap trial (``runs/top_strip_taps.rst``) left ``st_out_ready`` as the worst setup path at the tree, and a
+review of the strip taps found that they aimed at the wrong reference for sign-off's port window. This trial fixes
+both and two faults in the spine's balance that the new placement exposed.
+
+Causes
+------
+
+``st_out_ready`` feeds the ``advance`` and show select copies along the whole spine in the cycle it arrives. Left
+to the pin placer, its pin stood at x = 302.6 um, over the third column of the south row. Its port buffer stayed
+in the south strip and drove one wire of 154 um over ``u_slice_1`` into the spine. The gate at its end saw 213 ps
+of slew, and the path into ``u_egress.advance_copy[4]`` spent 138 ps on that wire and gate alone::
+
+    31.9   19.4   28.0 1051.6 v rebuffer17806/Y (BUFx24_ASAP7_75t_SL)
+          213.2   70.5 1122.1 v _46167_/A2 (OA211x2_ASAP7_75t_SL)
+     0.5   26.3   67.8 1189.9 v _46167_/Y (OA211x2_ASAP7_75t_SL)
+
+The earlier record put the miss down to the copies' early clock. Their late arrival is close to the mean, and the
+gap seen in the path report is the 5% derate between the reference register's late arrival and the copy's early
+one, which every input path pays.
+
+Sign-off takes the port window's mean over the top's own registers, and the slices' registers are not part of it.
+The strip taps aimed 10 ps ahead of the slices' registers, so the edge registers came 51 to 62 ps ahead of the
+spine's mean at the tree, outside the 46.9 ps window.
+
+The new placement also raised the spine's latest leaf from 574.9 to 598.6 ps, and with it every padded leaf. The
+latest leaf was ``u_egress.u_tag_gate``, whose gate the wide-leaf split had put behind an extra buffer
+(``clk_leaf_split_234``). Leaf padding rounded to the nearest delay buffer and took leaves up to 14.7 ps past the
+target, to 613.3 ps.
+
+Fixes
+-----
+
+- ``pins.tcl`` places ``st_out_ready`` on the centre line of the middle channel, so that its net rises through the
+  channel, where repair can buffer it.
+- The strip's target is taken after the target floor, 25 ps ahead of the spine's target
+  (``TOP_CLOCK_STRIP_LEAD_PS``, FLW 946).
+- The wide-leaf split leaves clock gates on their net, and leaf padding never passes the target.
+
+Results at the tree
+-------------------
+
+The trial placed the top again from the edge register trial's floorplan (``3_1_place_gp_skip_io.odb``) and built
+the tree at eight threads under ``nice`` on the release's slice views, in build folders of its own, beside the strip
+tap trial's routing. Setup is at SS and hold at FF, on the stage estimate (``make top-stage-timing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - stage estimate
+     - strip tap trial
+     - ready pin, old balance
+     - ready pin, new balance
+   * - placement, setup
+     - +74.0 ps
+     - +84.5 ps
+     - +84.5 ps
+   * - tree, setup
+     - -21.6 ps, TNS -120.4 ps
+     - -3.4 ps, TNS -3.4 ps
+     - +6.2 ps
+   * - tree, hold
+     - +7.9 ps
+     - +7.6 ps
+     - +8.1 ps
+   * - spine target after the floor
+     - 574.9 ps
+     - 598.6 ps
+     - 580.7 ps
+   * - spine registers at SS
+     - 509.8 to 593.3 ps, mean 572.0 ps
+     - 568.7 to 613.3 ps, mean 596.4 ps
+     - 530.1 to 583.2 ps, mean 565.9 ps
+   * - both levels at SS
+     - insertion 593.3 ps, skew 93.7 ps
+     - insertion 613.3 ps, skew 113.4 ps
+     - insertion 583.2 ps, skew 83.4 ps
+   * - leaf delay buffers
+     - 1,364
+     - not read
+     - 435
+
+The path from ``st_out_ready`` into ``u_egress.advance_copy[0]``, now the longest of the copies, takes 401 ps from
+the pin (464 ps before). The edge registers came at 529.4 to 540.1 ps at SS, 26 to 37 ps ahead of the spine's mean
+of 565.9 ps. Their target was 555.7 ps, but since padding never passes the target, the strip's leaves land up to one
+delay buffer (27.0 ps) short of it. That leaves 10 ps to the window's early edge at SS, where rounding to the
+nearest buffer would have centred them.
+
+Not run
+-------
+
+Global route, detailed route and sign-off had not run on this trial when this record was written.
