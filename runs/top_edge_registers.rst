@@ -141,10 +141,28 @@ Next
 - Compute the advance and show select next states from ``st_out_ready`` at each copy, or bring the copies' logic
   nearer the pin.
 
+RC fit
+------
+
+In a later session ``make rc-fit-top`` ran on this trial's final database and OpenRCX SPEF, at the flow's RC (the
+platform's figures) and with the figures it fitted. It was not applied to the flow::
+
+    stage delay within 10%              53.2%        60.8%
+      clock nets (1414)                 93.3%        97.2%
+      port nets (119)                   32.8%        37.0%
+      other nets (8659)                 46.9%        55.1%
+    setup WNS ps                        -33.4         -7.1  (extracted -24.4 ps)
+    FAIL rc_fit osu_top delays: 60.8% of 10192 nets within 10%, worst +86.7% (apb_pwdata[8])
+    FAIL rc_fit osu_top WNS: estimated -7.1 ps, extracted -24.4 ps, apart 17.3 ps (limit 15 ps)
+
+The misfit is spread over the spine's own nets, not only the crossings. Only 30.3% of nets have their wire
+capacitance within 10% at the flow's RC, so the spread is in coupling from net to net, which no per-layer figure
+follows. With the flow's RC the WNS is 9.0 ps apart, within the 15 ps limit, and the fit widens that gap.
+
 Not run
 -------
 
-The full sign-off run, flat timing, the RC fit, the margin check and the other own checks besides the clock check
-were not run on this trial. ``make scan-check-top`` was started on it in a separate checkout whose slice folder is a link, and stopped
+The full sign-off run, flat timing, the margin check and the other own checks besides the clock check and the RC
+fit were not run on this trial. ``make scan-check-top`` was started on it in a separate checkout whose slice folder is a link, and stopped
 on a copy of the slice database. The trial's floorplan check (``make top-check``) passed, and
 ``make top-check-bad-strip`` failed on exactly ``spine_only`` and ``edge_registers``, as it must.

@@ -89,6 +89,22 @@ of 565.9 ps. Their target was 555.7 ps, but since padding never passes the targe
 delay buffer (27.0 ps) short of it. That leaves 10 ps to the window's early edge at SS, where rounding to the
 nearest buffer would have centred them.
 
+Clock layers at global route
+----------------------------
+
+On the strip tap trial's global route the spine's registers came 16.6 ps later on average than at the tree, and
+the trunk and H-tree guides still ran partly on M2 and M3. A first global route of this trial held every clock net
+to M4 through M7 (``set_routing_layers -clock M4-M7`` in ``grt_setup.tcl``). The router then put the trunk and the
+H-tree on M4 and M5 instead of M6 and M7, and the clock came much later::
+
+    [INFO FLW-0939] Trunk and H-tree guides by layer (um): M1 40 M2 293 M3 301 M4 873 M5 344
+    5_1_grt_slow max: WNS -16.7 ps, TNS -16.7 ps
+    clock slice pins: 8 pins, 389.1 to 404.0 ps, mean 398.2
+    clock both levels (slice latency 174.8 to 224.3 ps): insertion 563.9 to 672.1 ps, skew 108.2 ps
+
+The slice pins came 65 ps later than on the strip tap trial's global route (333.3 ps). The setting was dropped
+and global route ran again from the same tree.
+
 Not run
 -------
 
