@@ -441,3 +441,19 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - insertion 583.2 ps, skew 83.4 ps; edge registers 26 to 37 ps ahead of the spine's mean
+   * - state-out ready pin, clock nets held to M4 to M7 (``runs/top_ready_pin.rst``)
+     - global route
+     - -16.7
+     - -16.7
+     - +6.0
+     - 0
+     -
+     - trunk and H-tree moved to M4 and M5, slice pins 65 ps later, insertion 672.1 ps; setting dropped
+   * - state-out ready pin (``runs/top_ready_pin.rst``)
+     - global route
+     - -20.6
+     - -20.6
+     - +8.3
+     - 0
+     -
+     - one output (ag_data[224]) behind a 440 ps slew crossing; insertion 606.2 ps, skew 107.3 ps

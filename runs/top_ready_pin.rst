@@ -105,7 +105,53 @@ H-tree on M4 and M5 instead of M6 and M7, and the clock came much later::
 The slice pins came 65 ps later than on the strip tap trial's global route (333.3 ps). The setting was dropped
 and global route ran again from the same tree.
 
+Global route
+------------
+
+Global route ran again from the same tree without the clock layer setting. The crossing rule held 1,665 nets
+after the repair, with no overflow::
+
+    grt: double spacing on 1665 nets across at least 100 um of a slice row
+    [INFO FLW-0939] Trunk and H-tree guides by layer (um): M1 40 M2 297 M3 297 M4 30 M5 182 M6 864 M7 188
+    5_1_grt_slow max: WNS -20.6 ps, TNS -20.6 ps
+    5_1_grt_fast min: WNS 8.3 ps, TNS 0.0 ps
+    clock both levels (slice latency 174.8 to 224.3 ps): insertion 498.9 to 606.2 ps, skew 107.3 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - global route, stage estimate
+     - strip tap trial
+     - this trial
+   * - setup at SS
+     - -11.7 ps, TNS -59.1 ps
+     - -20.6 ps, one endpoint
+   * - hold at FF
+     - +6.9 ps
+     - +8.3 ps
+   * - spine registers at SS
+     - 519.3 to 612.1 ps, mean 588.6 ps
+     - 538.4 to 606.2 ps, mean 581.9 ps
+   * - both levels at SS
+     - insertion 612.1 ps, skew 113.8 ps
+     - insertion 606.2 ps, skew 107.3 ps
+   * - slew, capacitance and fanout
+     - none
+     - 17 pins over the slew limit
+
+The one setup miss is the output ``ag_data[224]``. Its crossing net is driven by ``wire12045``
+(``BUFx12f_ASAP7_75t_R``) with 46.8 fF, and its port buffer ``output1065`` sees 439.9 ps of slew at SS and takes
+209.0 ps. The other 16 slew pins are within 7 ps of the limit, on the scan enable of the ingress entries' third gate
+copies and one wire buffer. ``st_out_ready`` no longer appears among the worst paths.
+
+On the global route's parasitics the spine's clock again comes later than at the tree, by 16.0 ps on average, so
+the tree's 583.2 ps becomes 606.2 ps and the skew over both levels 107.3 ps. Neither limit holds at global route.
+The tree is balanced on clock wires estimated on M6 and M7, and the trunk's guides stay mostly on M6. The layers of
+the spine's own tree nets were not read, so which of them carry the lag is still open.
+
 Not run
 -------
 
-Global route, detailed route and sign-off had not run on this trial when this record was written.
+Detailed routing, the final report and sign-off did not run on this trial. Its global route finished with too
+little of the session left for them, since the strip tap trial's detailed route took 2 h 38 min.
