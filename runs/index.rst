@@ -457,3 +457,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      -
      - one output (ag_data[224]) behind a 440 ps slew crossing; insertion 606.2 ps, skew 107.3 ps
+   * - strip clock taps, lead 10 ps, routed (``runs/top_strip_taps.rst``)
+     - extracted, after the Vt ECO
+     - -10.9
+     - -75.4
+     - +2.2
+     - 0
+     - 0
+     - sign-off's slack, electrical and clocks checks alone: 16 setup endpoints, 178 slew pins, port window missed at SS; clock check passed

@@ -107,6 +107,71 @@ On the global route's parasitics the spine's registers came 16.6 ps later on ave
 latest at 612.1 ps, past the 600 ps limit. A review of the change found that the strip aimed at the wrong reference
 for the port window (T1 in ``doc/design_review.rst``). Both are taken up in ``runs/top_ready_pin.rst``.
 
+Routed
+------
+
+The same tree was then routed in detail (2 h 38 min, 0 violations), filled and reported to GDS by the flow's final
+stage, in the trial's build folders. Sign-off's ``slack``, ``electrical`` and ``clocks`` checks ran on it alone
+(``signoff run signoff/osu_top.toml --only slack,electrical,clocks``), and the clock and flat timing checks on both
+levels' final netlists and extraction (``make clock-check``, ``make flat-timing``)::
+
+    fail setup/func/SS: -0.010912 ns (at least 0), st_in_valid to u_window.in_left[17]$_DFFE_PP_/D; 16 of 29231 endpoints miss, by 0.07542 ns in all
+    fail slew/func/SS: 178 pins over; worst output1709/A 0.4593 ns (at most 0.32), output1279/A 0.4529 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.055863 ns (at most 0.046875), u_ingress.edge_data[176]$_DFF_P_/CLK at 0.4705, mean 0.5264; 150 of 2245 port registers over
+    PASS insertion slow: 591.5 ps at u_ingress.g_entry[13].entry_data[204]$_DFF_P_/CLK (limit 600 ps)
+    PASS skew slow: 90.3 ps over 41389 sinks, 501.2 to 591.5 ps (limit 100 ps)
+    PASS insertion fast: 410.5 ps at u_slice_5/u_bank_ctrl.slot_valid[1]$_SDFF_PP0_/CLK (limit 600 ps)
+    PASS skew fast: 64.1 ps over 41389 sinks, 346.4 to 410.5 ps (limit 100 ps)
+    FAIL flat_timing slow: setup WNS -0.1 ps, hold WNS 11.7 ps
+    PASS flat_timing fast: setup WNS 138.8 ps, hold WNS 2.3 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - routed and extracted
+     - edge register trial (free taps)
+     - strip taps, lead 10 ps
+   * - sign-off setup at SS
+     - -29.2 ps, 9 endpoints
+     - -10.9 ps, 16 endpoints
+   * - sign-off hold at FF
+     - -27.0 ps, 85 endpoints
+     - +2.2 ps
+   * - sign-off slew at SS
+     - 229 pins, worst 477 ps
+     - 178 pins, worst 459 ps
+   * - sign-off port window
+     - missed at SS, TT and FF, worst 69.7 ps after the mean at FF
+     - missed at SS only, worst 55.9 ps ahead of the mean
+   * - clock slew at TT
+     - not read
+     - 50.2 ps (limit 60 ps)
+   * - clock check, SS
+     - insertion 604.1 ps (failed)
+     - insertion 591.5 ps, skew 90.3 ps (passed)
+   * - flat timing
+     - setup -22.8 ps at SS, hold -19.1 ps at FF
+     - setup -0.1 ps at SS, hold +2.3 ps at FF
+
+Hold at the pins is met at every corner, and the clock check passes over both levels at both corners, which
+neither the release nor the edge register trial did. The port window misses on the early side, as the review predicted (T1), and by about as much
+as at the tree: the strip did not drift against the spine after routing. The strip of ``runs/top_ready_pin.rst``
+comes 26 to 37 ps ahead of the mean at the tree, inside the window.
+
+The setup misses moved to ``st_in_valid``, the other state-in control input. Its pin also stands over a slice of
+the south row, and its strip buffer drives the crossing alone (``wire14198``, 136.5 ps). The slew misses are the
+port nets across the slice rows, as before. The layout picture is ``runs/top_strip_taps_route.png``.
+
+``make margin-check`` on the same build failed at every stage of the top, against floors of 105, 30 and 25 ps::
+
+    place   3_place          105       74.0        0.0  missed
+    cts     4_cts             30      -21.6     -120.4  missed
+    grt     5_1_grt           25      -11.7      -59.1  missed
+
+Sign-off's -10.9 ps is 0.8 ps better than the global route's estimate, so on this build routing and extraction
+cost nothing on the worst path, while the tree cost 95.6 ps against placement.
+
 Other checks on the edge register build
 ---------------------------------------
 
@@ -124,7 +189,7 @@ On the edge register trial's routed databases and the release's slice:
 Not run
 -------
 
-The first session ended after the trees. Global route ran later (above), and detailed routing was started on
-this tree alongside the next trial. The RC fit, the margin
-check and the full sign-off were not run on either trial. The change to the clock structure was reviewed afterwards
+The first session ended after the trees. Global route, detailed routing, the final stage and the checks above
+ran later, in a second session. The RC fit and the full sign-off were not
+run on it. The change to the clock structure was reviewed afterwards
 (T1 to T5 in ``doc/design_review.rst``).

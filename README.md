@@ -28,7 +28,10 @@ taps of their own in the north strip, which meet hold at the pins at the tree an
 (`runs/top_strip_taps.rst`). The strip now aims 25 ps ahead of the spine's target, `st_out_ready` stands on the middle
 channel, and the spine's padding never passes its target. On that trial's tree setup is met (+6.2 ps at SS), hold
 is met (+8.1 ps at FF), and insertion and skew over both levels are 583.2 ps and 83.4 ps
-(`runs/top_ready_pin.rst`). Neither strip trial has been through sign-off yet.
+(`runs/top_ready_pin.rst`, not routed). The first strip trial, routed and extracted, met hold at every corner
+and the clock check over both levels (insertion 591.5 ps, skew 90.3 ps at SS), with setup -10.9 ps at SS from
+`st_in_valid` (16 endpoints), 178 slew pins and the port window missed at SS by 9.0 ps on the early side
+(`runs/top_strip_taps.rst`).
 
 The RTL is frozen at commit `2156fc6` (`doc/spec.rst`, "RTL freeze"). Every RTL change after it names its reason
 from a report in the change table there.
@@ -47,7 +50,7 @@ run that made the figure.
 | SLVT at most 28% of cells | slice 27.29%; top 6.74% | `make vt-check-slice`, `make vt-check-top` in `runs/release_1_0.rst` |
 | slice near-square at 54%, die at most 16,500 um2 | 55.1% placed, die 15,974 um2 | `make slice-check`, sign-off in `runs/release_1_0.rst` |
 | top 3:2, channels at most 12 um, die at most 217,000 um2 | 560.2 x 373.7 um (1.499, 209,334 um2), channels 11.856 um | `make top-check` in `runs/release_1_0.rst` |
-| insertion delay at most 600 ps, skew 100 ps | met: 573.0 ps and 73.3 ps at SS, 390.9 ps and 50.7 ps at FF (flat timing of both levels) | `make clock-check` in `runs/release_1_0.rst` |
+| insertion delay at most 600 ps, skew 100 ps | met: 573.0 ps and 73.3 ps at SS, 390.9 ps and 50.7 ps at FF (flat timing of both levels); on the routed strip tap trial 591.5 ps and 90.3 ps at SS, 410.5 ps and 64.1 ps at FF | `make clock-check` in `runs/release_1_0.rst` and `runs/top_strip_taps.rst` |
 | scan chains at most about 1,200 flops | flush PASS: slice 4 chains, 3,500 flops; top 44 chains, 40,919 flops | `make scan-check-slice`, `make scan-check-top` in `runs/release_1_0.rst` |
 | static IR drop, 1% slice and 1.5% top | slice 0.31% VDD, 0.37% VSS; top 1.09% VDD, 1.07% VSS at 286.7 mW | sign-off in `runs/release_1_0.rst` |
 | fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 96.3% of nets within 10%, WNS 27.1 ps apart (flow RC 88.3%, 5.4 ps); top on the platform's figures, 63.0%, 66.9 ps apart | `make rc-fit-slice`, `make rc-fit-top` in `runs/release_1_0.rst` |
@@ -117,19 +120,18 @@ models.
 
 The rows of `signoff/pending`, each with its figure:
 
-- `osu_top:electrical`: 217 pins over the 320 ps slew limit at SS, worst wire21246/A at 461 ps, on port nets across the slice rows (runs/release_1_0.rst); 190 pins, worst 426 ps, with the state-out port register pair (runs/top_st_port_pair.rst); 229 pins, worst 477 ps at output1616/A, with the gradient edge registers (runs/top_edge_registers.rst)
-- `osu_top:clocks`: port registers over the 46.9 ps window at SS, TT and FF, worst u_ingress.edge_offset[0] 69.7 ps after the mean at FF (177 of 2,245), with the gradient edge registers (runs/top_strip_taps.rst); the strip clock taps aimed at the slices' registers left them 51 to 62 ps ahead of the spine's mean at the tree (runs/top_strip_taps.rst); aimed 25 ps ahead of the spine's target they come 26 to 37 ps ahead at the tree, not yet routed (runs/top_ready_pin.rst)
-- `osu_top:slack`: setup -90.7 ps at SS from st_out_ready into u_egress.st_port[60] (595 endpoints), output setup -39.9 ps at ag_data[208] (9 endpoints), setup -2.6 ps at TT from grad_offset[3] (runs/release_1_0.rst); with the state-out port register pair, setup -107.8 ps at SS from grad_offset[8] into u_ingress.port_slot[0] (17 ingress port endpoints), outputs met, hold -1.1 ps at FF on one scan path (runs/top_st_port_pair.rst); with the gradient edge registers, setup -29.2 ps at SS from st_out_ready into u_egress.st_show_copy[6] (9 endpoints), hold -27.0 ps at FF from grad_offset[2] into u_ingress.edge_offset[2] (85 endpoints) (runs/top_edge_registers.rst); the strip clock taps meet hold at FF at the tree (+7.9 ps) and at global route (+6.9 ps), setup -11.7 ps at global route (runs/top_strip_taps.rst); with st_out_ready on the middle channel, setup +6.2 ps and hold +8.1 ps at the tree, not yet routed (runs/top_ready_pin.rst)
-- `flat-timing`: setup WNS -88.1 ps at SS (598 endpoints); hold +11.3 ps at SS and +2.1 ps at FF pass (runs/release_1_0.rst); setup -22.8 ps at SS, hold -19.1 ps at FF with the gradient edge registers (runs/top_strip_taps.rst)
+- `osu_top:electrical`: 217 pins over the 320 ps slew limit at SS, worst wire21246/A at 461 ps, on port nets across the slice rows (runs/release_1_0.rst); 190 pins, worst 426 ps, with the state-out port register pair (runs/top_st_port_pair.rst); 229 pins, worst 477 ps at output1616/A, with the gradient edge registers (runs/top_edge_registers.rst); 178 pins, worst 459 ps at output1709/A, with the strip clock taps (runs/top_strip_taps.rst)
+- `osu_top:clocks`: port registers over the 46.9 ps window at SS, TT and FF, worst u_ingress.edge_offset[0] 69.7 ps after the mean at FF (177 of 2,245), with the gradient edge registers (runs/top_strip_taps.rst); the strip clock taps aimed at the slices' registers left them 51 to 62 ps ahead of the spine's mean at the tree (runs/top_strip_taps.rst); aimed 25 ps ahead of the spine's target they come 26 to 37 ps ahead at the tree, not yet routed (runs/top_ready_pin.rst); routed with the strip aimed at the slices' registers, the window misses at SS only, u_ingress.edge_data[176] 55.9 ps ahead of the mean (150 of 2,245), and passes at TT and FF (runs/top_strip_taps.rst)
+- `osu_top:slack`: setup -90.7 ps at SS from st_out_ready into u_egress.st_port[60] (595 endpoints), output setup -39.9 ps at ag_data[208] (9 endpoints), setup -2.6 ps at TT from grad_offset[3] (runs/release_1_0.rst); with the state-out port register pair, setup -107.8 ps at SS from grad_offset[8] into u_ingress.port_slot[0] (17 ingress port endpoints), outputs met, hold -1.1 ps at FF on one scan path (runs/top_st_port_pair.rst); with the gradient edge registers, setup -29.2 ps at SS from st_out_ready into u_egress.st_show_copy[6] (9 endpoints), hold -27.0 ps at FF from grad_offset[2] into u_ingress.edge_offset[2] (85 endpoints) (runs/top_edge_registers.rst); the strip clock taps meet hold at FF at the tree (+7.9 ps) and at global route (+6.9 ps), setup -11.7 ps at global route (runs/top_strip_taps.rst); with st_out_ready on the middle channel, setup +6.2 ps and hold +8.1 ps at the tree, not yet routed (runs/top_ready_pin.rst); routed with the strip clock taps, setup -10.9 ps at SS from st_in_valid into u_window.in_left[17] (16 endpoints), hold met at every corner (+2.2 ps at FF) (runs/top_strip_taps.rst)
+- `flat-timing`: setup WNS -88.1 ps at SS (598 endpoints); hold +11.3 ps at SS and +2.1 ps at FF pass (runs/release_1_0.rst); setup -22.8 ps at SS, hold -19.1 ps at FF with the gradient edge registers (runs/top_strip_taps.rst); setup -0.1 ps at SS (st_in_valid), hold +2.3 ps at FF with the strip clock taps (runs/top_strip_taps.rst)
 - `rc-fit`: slice with the fitted RC: 96.3% of 1,915 nets within 10%, WNS 27.1 ps apart (88.3% and 5.4 ps with the flow's RC); top on the platform's figures: 63.0% of 10,676 nets within 10%, WNS 66.9 ps apart (runs/release_1_0.rst); port wires across the slice rows have coupling that no per-layer figure follows (doc/timing_checks.rst)
-- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0; top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/release_1_0.rst); +61.5, -14.9 and -106.7 ps at the top with the state-out port register pair (runs/top_st_port_pair.rst); +74.0, -21.6 and -33.4 ps at the top with the gradient edge registers (runs/top_edge_registers.rst)
+- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0; top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/release_1_0.rst); +61.5, -14.9 and -106.7 ps at the top with the state-out port register pair (runs/top_st_port_pair.rst); +74.0, -21.6 and -33.4 ps at the top with the gradient edge registers (runs/top_edge_registers.rst); +74.0, -21.6 and -11.7 ps at the top with the strip clock taps (runs/top_strip_taps.rst)
 
 Also open:
 
 - The gradient edge registers remove the ingress port class, but hold at their pins missed by 27.0 ps at FF,
   because their clock came late at FF against the budget's reference register (`runs/top_edge_registers.rst`).
-  The strip clock taps meet it at the tree and at global route (`runs/top_strip_taps.rst`), and at the tree of
-  `runs/top_ready_pin.rst`.
+  The strip clock taps meet it at every corner after routing (`runs/top_strip_taps.rst`).
 - The release's worst setup path runs from `st_out_ready` through the 537-bit select of the state-out port register.
   The port register pair after the release removes that class. Its trial leaves the ingress port registers worst
   (`grad_offset` into `u_ingress.port_slot`, -107.8 ps), and the state-out outputs at -5.1 ps at global route
