@@ -138,7 +138,7 @@ Ports
      - ``st_*``
      - 1,054
      - M7
-     - data by column, control in the middle, ``st_out_ready`` on the middle channel's centre line
+     - data by column, control in the middle, ``st_out_ready`` and ``st_in_valid`` in the middle channel
    * - west
      - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
      - 84
@@ -160,11 +160,11 @@ slice pins and its pin stand in one column. Flit bit ``b`` carries element ``b/1
 ``b/64``, and element ``e`` lives in slice ``e mod 8``, which stands in column ``e mod 4``. Each column therefore
 takes 128 flit bits on the north edge and 256 state bits on the south edge. The valid, ready, credit, active and
 offset ports go between the two middle columns, within 20 um of the middle channel, beside the central units.
-``flow/osu_top/pins.tcl`` places ``clk`` and ``st_out_ready`` and gives every other group its span, and the pin
-placer orders the pins within it. ``st_out_ready`` stands on the centre line of the middle channel, because it
-reaches the ``advance`` and show select copies along the whole spine in its own cycle. Placed over the third
-column, its port buffer drove 154 um of unbuffered wire over the south slice row, with 213 ps of slew at SS
-(``runs/top_ready_pin.rst``).
+``flow/osu_top/pins.tcl`` places ``clk``, ``st_out_ready`` and ``st_in_valid`` and gives every other group its
+span, and the pin placer orders the pins within it. ``st_out_ready`` and ``st_in_valid`` stand in the middle
+channel, 2 um either side of its centre line, because each reaches registers along the whole spine in its own
+cycle. Placed over a slice, ``st_out_ready``'s port buffer drove 154 um of unbuffered wire over the south slice row,
+with 213 ps of slew at SS, and ``st_in_valid`` missed setup after routing (``runs/top_ready_pin.rst``).
 
 The north and south ports cross a slice row, 130 um (planned slice) or 137 um from pin to spine. The port budgets
 leave at least 250 ps for that wire, which costs about 15 ps repeated. With the pin placer free along the whole

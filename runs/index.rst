@@ -465,3 +465,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - 0
      - sign-off's slack, electrical and clocks checks alone: 16 setup endpoints, 178 slew pins, port window missed at SS; clock check passed
+   * - state-out ready and state-in valid pins (``runs/top_ready_pin.rst``)
+     - clock tree
+     - +1.6
+     - 0
+     - +8.4
+     -
+     -
+     - insertion 566.2 ps, skew 66.4 ps; placement +71.0 ps

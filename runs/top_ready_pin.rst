@@ -150,8 +150,40 @@ the tree's 583.2 ps becomes 606.2 ps and the skew over both levels 107.3 ps. Nei
 The tree is balanced on clock wires estimated on M6 and M7, and the trunk's guides stay mostly on M6. The layers of
 the spine's own tree nets were not read, so which of them carry the lag is still open.
 
+State-in valid pin
+------------------
+
+The routed strip tap trial missed setup at SS from ``st_in_valid`` (-10.9 ps, ``runs/top_strip_taps.rst``), whose
+pin also stood over a south slice, with 136.5 ps of unrepeated crossing wire. ``pins.tcl`` now places it in the
+middle channel too, 2 um west of the centre line, with ``st_out_ready`` 2 um east of it. The top was placed again
+from the same floorplan and its tree built, in build folders of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - stage estimate
+     - ready pin only
+     - ready and valid pins
+   * - placement, setup
+     - +84.5 ps
+     - +71.0 ps
+   * - tree, setup and hold
+     - +6.2 ps, +8.1 ps
+     - +1.6 ps, +8.4 ps
+   * - spine registers at SS
+     - 530.1 to 583.2 ps, mean 565.9 ps
+     - 514.3 to 566.2 ps, mean 548.8 ps
+   * - both levels at SS
+     - insertion 583.2 ps, skew 83.4 ps
+     - insertion 566.2 ps, skew 66.4 ps
+
+No path from ``st_in_valid`` is among the tree's worst. The worst are from ``st_out_ready`` again (+1.6 ps). This
+placement's latest leaf came at 565.6 ps, so the lower insertion is the placement's as much as the pins'. The edge
+registers came at 513.8 to 540.6 ps, up to 35 ps ahead of the mean. Global route did not run on this placement.
+
 Not run
 -------
 
-Detailed routing, the final report and sign-off did not run on this trial. Its global route finished with too
+Detailed routing, the final report and sign-off did not run on either placement of this trial. Its global route finished with too
 little of the session left for them, since the strip tap trial's detailed route took 2 h 38 min.

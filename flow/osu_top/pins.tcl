@@ -48,7 +48,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     switch -glob -- $name {
-        clk - st_out_ready {}
+        clk - st_out_ready - st_in_valid {}
         VDD - VSS {}
         grad_* - ag_* { lappend control(top) $name }
         st_* { lappend control(bottom) $name }
@@ -68,20 +68,24 @@ foreach track [[$block findTrackGrid [[$block getTech] findLayer M7]] getGridX] 
 }
 place_pin -pin_name clk -layer M7 -location [list [um $x] 0] -pin_size {0.032 0.5} -force_to_die_boundary
 
-# STATE-OUT READY PIN
+# STATE HANDSHAKE PINS
 # st_out_ready feeds the advance and show select copies along the whole
-# spine in the cycle it arrives, with a 375 ps budget. Left to the pin
-# placer it sat over the third column, and its port buffer then drove one
-# unbuffered wire of 154 um over the south slice row into the spine (213 ps
-# of slew at SS, the worst setup path of the tree). It sits at the middle
-# channel's centre line, so that the net rises through the channel, where
-# repair can buffer it.
+# spine in the cycle it arrives, and st_in_valid the window's entry
+# enables, each with a 375 ps budget. Left to the pin placer they sat over
+# the south row's slices, and each port buffer then drove one unbuffered
+# wire over the row into the spine (st_out_ready 154 um with 213 ps of slew
+# at SS, st_in_valid 136.5 ps of wire after routing). They sit in the
+# middle channel, 2 um either side of its centre line, so that their nets
+# rise through the channel, where repair can buffer them.
 set middle [expr {($column_high(1) + $column_low(2)) / 2}]
-set x [$die xMin]
-foreach track [[$block findTrackGrid [[$block getTech] findLayer M7]] getGridX] {
-    if {abs($track - $middle) < abs($x - $middle)} { set x $track }
+foreach {name offset} {st_out_ready 2.0 st_in_valid -2.0} {
+    set goal [expr {$middle + round($offset * $dbu)}]
+    set x [$die xMin]
+    foreach track [[$block findTrackGrid [[$block getTech] findLayer M7]] getGridX] {
+        if {abs($track - $goal) < abs($x - $goal)} { set x $track }
+    }
+    place_pin -pin_name $name -layer M7 -location [list [um $x] 0] -pin_size {0.032 0.5} -force_to_die_boundary
 }
-place_pin -pin_name st_out_ready -layer M7 -location [list [um $x] 0] -pin_size {0.032 0.5} -force_to_die_boundary
 
 # EDGES
 # Flit ports on the north edge and state ports on the south edge cross the

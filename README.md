@@ -25,9 +25,9 @@ release's slice views, reached setup -29.2 ps at SS (9 endpoints), hold -27.0 ps
 slew pins in sign-off's slack and electrical checks, and its edge registers broke sign-off's port window. Its scan
 flush passed and flat timing failed (setup -22.8 ps at SS, hold -19.1 ps at FF). The edge registers now have clock
 taps of their own in the north strip, which meet hold at the pins at the tree and at global route
-(`runs/top_strip_taps.rst`). The strip now aims 25 ps ahead of the spine's target, `st_out_ready` stands on the middle
-channel, and the spine's padding never passes its target. On that trial's tree setup is met (+6.2 ps at SS), hold
-is met (+8.1 ps at FF), and insertion and skew over both levels are 583.2 ps and 83.4 ps
+(`runs/top_strip_taps.rst`). The strip now aims 25 ps ahead of the spine's target, `st_out_ready` and `st_in_valid` stand in the
+middle channel, and the spine's padding never passes its target. With both pins moved, setup is met at the tree (+1.6 ps
+at SS), hold is met (+8.4 ps at FF), and insertion and skew over both levels are 566.2 ps and 66.4 ps
 (`runs/top_ready_pin.rst`, not routed). The first strip trial, routed and extracted, met hold at every corner
 and the clock check over both levels (insertion 591.5 ps, skew 90.3 ps at SS), with setup -10.9 ps at SS from
 `st_in_valid` (16 endpoints), 178 slew pins and the port window missed at SS by 9.0 ps on the early side
