@@ -171,13 +171,16 @@ leave at least 250 ps for that wire, which costs about 15 ps repeated. With the 
 edge, a square-slice run placed ``ag_data[76]`` 200 um east of its port register, and the output missed its budget
 by 108 ps at placement. With the pins by column no all-gather output missed by more than 13 ps.
 
-In the routed tops the global router did not use M7 over the slices. No guide of the placed top lay inside a slice
-on any layer, and removing every obstruction from the slice's master in a trial session left the router's
-resources per layer unchanged, so the closure does not come from the slice's LEF. The north and south ports
-therefore reach the spine through the channels and along the edge strips. On M3 such a crossing ran 130 um beside a
-slice and broke the slew limit (736 ps at SS), so ``flow/osu_top/rows.tcl`` closes M2 and M3 over the channels and
+In the routed tops the global router did not use M7 over the slices. It gives a block-class instance no M7 track:
+with every obstruction deleted from the slice's master, a global route of the placed top came out the same in every
+figure, and with the master read as a core cell, M7's routing resources went from 2.15 to 5.13 million and M7's
+guides from 46 to 202 mm, 198 mm of them over the slices (``runs/top_m7_crossings.rst``). The north and south ports
+therefore reached the spine through the channels and along the edge strips. On M3 such a crossing ran 130 um beside
+a slice and broke the slew limit (736 ps at SS), so ``flow/osu_top/rows.tcl`` closes M2 and M3 over the channels and
 the crossings take M4 to M7. With M2 to M5 closed the router fell back on the 2 um fringe that the slice's
 obstruction leaves along its edges, and the ports missed setup by 250 ps at global route, so M4 and M5 stay open.
+``flow/osu_top/grt_crossings.tcl`` now reads the slice master as a core cell for the global route that follows the
+crossing rule, so that the crossings may take M7 over the slices; the repair before it still sees the channels.
 
 With the port buffers in the spine, each port pin drove its whole crossing, and each output buffer drove the pin
 across it. The routed top of the second pass had 935 slew violations at sign-off, nearly all on those nets (worst

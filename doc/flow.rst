@@ -81,6 +81,15 @@ The choice needs its own session because extraction drops the routes' patches fr
 database written after it lost them (sign-off's ``routing`` check then found 15,131 M2 minimum-area errors and
 ``lvs`` three missing wires).
 
+Slew ECO on the routed top (not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/osu_top/eco_slew.tcl`` repairs slew and capacitance on the routed top's own extraction, places the new cells
+with every other cell locked and routes their nets again. It is not part of the flow. On the strip tap trial's
+routed top, ``repair_design`` put 123 buffers beside crossing drivers. The detailed router then stopped twice on
+pins without access points, on nets that the ECO had not touched, each time up to a pass of the whole top into
+its run (``runs/top_slew_eco.rst``).
+
 Slice flow
 ----------
 

@@ -473,3 +473,27 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - insertion 566.2 ps, skew 66.4 ps; placement +71.0 ps
+   * - M7 over the slices at the crossing global route (``runs/top_m7_crossings.rst``)
+     - global route
+     - +12.8
+     - 0
+     - -2.4
+     - 0
+     -
+     - from the state-in valid pin trial's tree; crossings on M7 over the slices 68.5 mm (was 0.5); no slew pin over the limit (was 3); insertion 592.5 ps, skew 94.7 ps
+   * - state-out ready and state-in valid pins (``runs/top_ready_pin.rst``)
+     - global route
+     - -3.4
+     - -3.4
+     - +6.6
+     - 0
+     -
+     - insertion 595.4 ps, skew 97.6 ps; 3 slew pins over the limit on the stage estimate
+   * - slew ECO on the strip tap trial's routed top (``runs/top_slew_eco.rst``)
+     - routed, ECO
+     -
+     -
+     -
+     -
+     -
+     - 178 slew pins extracted; repair added 123 buffers, 66 pins left on the estimate; detailed routing stopped twice on DRT-1231 and did not finish

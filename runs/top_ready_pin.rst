@@ -182,6 +182,23 @@ No path from ``st_in_valid`` is among the tree's worst. The worst are from ``st_
 placement's latest leaf came at 565.6 ps, so the lower insertion is the placement's as much as the pins'. The edge
 registers came at 513.8 to 540.6 ps, up to 35 ps ahead of the mean. Global route did not run on this placement.
 
+Global route of both pins
+-------------------------
+
+The placement with both pins then ran global route from its tree, in the same build folders, at eight threads. The
+crossing rule held 1,663 nets, with no overflow::
+
+    grt: double spacing on 1663 nets across at least 100 um of a slice row
+    5_1_grt_slow max: WNS -3.4 ps, TNS -3.4 ps
+    5_1_grt_fast min: WNS 6.6 ps, TNS 0.0 ps
+    clock spine registers: 13357 pins, 524.2 to 595.4 ps, mean 564.0
+    clock both levels (slice latency 174.8 to 224.3 ps): insertion 497.8 to 595.4 ps, skew 97.6 ps
+
+The one setup miss is the output ``ag_data[37]`` (-3.4 ps). Three pins are over the slew limit on the stage
+estimate, worst ``output1113/A`` at 397.1 ps. The spine's clock came 15.2 ps later on average than at the tree
+(548.8 ps), so insertion and skew over both levels rose to 595.4 ps and 97.6 ps. The margin of 25 ps at global
+route is missed.
+
 Not run
 -------
 

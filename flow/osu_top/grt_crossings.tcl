@@ -46,5 +46,35 @@ foreach net [$block getNets] {
 }
 puts "grt: double spacing on $ruled nets across at least $::env(TOP_CROSSING_RULE_UM) um of a slice row"
 
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_crossings.rpt
+# M7 OVER THE SLICES
+# The global router gives a block-class instance no M7 tracks, although the
+# slice's abstract obstructs only M1 to M6 and the floorplan leaves M7 over
+# the slices to the top's signals. Every crossing therefore went through the
+# 11.9 um channels on M4 and M5, and detailed routing added detours to reach
+# them. Read as a core cell, the slice blocks M1 to M6 by its obstructions as
+# before, and M7 over it is free: on the same placed top, M7's resources went
+# from 2.15 to 5.13 million, M7's guides from 46 to 202 mm (198 mm of them
+# over the slices), M5's from 228 to 77 mm, and the total wirelength from
+# 997 to 887 mm, with no guide on M2 to M6 over a slice. The master is a
+# block again as soon as this global route ends.
+set slice_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && $master ni $slice_masters} {
+        lappend slice_masters $master
+    }
+}
+foreach master $slice_masters {
+    $master setType CORE
+}
+set grt_status [catch {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_crossings.rpt
+} grt_error]
+foreach master $slice_masters {
+    $master setType BLOCK
+}
+if {$grt_status} {
+    error $grt_error
+}
+puts "grt: [llength $slice_masters] block masters read as core cells for this global route"
 write_guides $::env(RESULTS_DIR)/route.guide

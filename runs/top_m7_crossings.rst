@@ -1,0 +1,121 @@
+Top trial: M7 over the slices for the row crossings
+===================================================
+
+Slew on the port nets that cross a slice row is the largest class that sign-off finds on the routed top (178 pins
+in the strip tap trial, ``runs/top_strip_taps.rst``). This record finds why those nets run through the channels
+and shows a global route that takes them over the slices on M7.
+
+Cause
+-----
+
+The floorplan leaves M7 over the slices to the top's signals: the slice's abstract obstructs M1 to M6 and has no
+shape on M7. Yet the global router put almost no guide over a slice. A probe of the strip tap trial's routed
+database (``final.odb`` and sign-off's ``SS.spef``) read the worst slew nets. Each is a crossing of about 150 um
+that detailed routing took through a channel on M4 and M5, 230 um long in all, with 4.6 kOhm and 49 fF::
+
+    NET net8153 drv place8156/Y BUFx3_ASAP7_75t_L (512,150) dist 155 um fo 1 slews 459311 loads output1709/A(505,2)
+    net8153: M3=9.1 M4=81.0 M5=138.8
+
+The flow's extraction of that database (``6_eco.spef``) gives this net the same total capacitance as sign-off's
+(0.0491335 pF at SS, TT and FF). In the same probe, with the SPEF kept, the driver was resized in place. A
+``BUFx16f_ASAP7_75t_SL`` would bring 141 of the 178 pins under the limit. The other 37 stay over it (363 ps at best on
+``output1709/A``), since the wire's own resistance sets their slew. No standard-cell row lies over a slice row or in
+its channels, so no repeater can stand on the way.
+
+Three plain global routes of one placed top ran on this trial's tree database (``4_cts.odb`` of the
+state-in valid pin trial, ``runs/top_ready_pin.rst``). Each ran pin access, then ``global_route`` with 30
+congestion iterations and no repair, at eight threads. The guides of every signal net were then summed by layer,
+with a guide counted over a slice when its centre lies more than 2 um inside one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - global route
+     - as built
+     - slice obstructions removed
+     - slice master read as a core cell
+   * - M7 resources (original)
+     - 2,150,053
+     - 2,150,053
+     - 5,128,491
+   * - total wirelength
+     - 997,139 um
+     - 997,139 um
+     - 887,409 um
+   * - M7 guides (over a slice)
+     - 45,509 um (535)
+     - 45,509 um (535)
+     - 201,656 um (198,310)
+   * - M5 guides (over a slice)
+     - 228,419 um (2,152)
+     - 228,419 um (2,152)
+     - 77,384 um (1,203)
+   * - M4 guides (over a slice)
+     - 170,617 um (499)
+     - 170,617 um (499)
+     - 108,126 um (100)
+   * - M2, M3 and M6 guides over a slice
+     - 107, 26, 173 um
+     - 107, 26, 173 um
+     - 0, 9, 40 um
+
+With all twelve obstructions of the slice's master deleted, the global route came out the same in every figure.
+The router therefore does not take its blockage of a slice from the master's obstructions. It gives a block-class
+instance no M7 track at all. Read as a core cell (``dbMaster setType CORE``), the slice blocks M1 to M6 by its
+obstructions as before, M7 over it becomes free, and the wirelength falls by 11%.
+
+Fix
+---
+
+``grt_crossings.tcl`` reads the slice master as a core cell for the global route that follows the crossing rule,
+and as a block again right after it. The repair at global route still runs on the first global route, whose
+crossings go through the channels.
+
+Global route
+------------
+
+The trial ran global route again from the same tree (``4_cts.odb`` of the state-in valid pin trial), at eight
+threads, in build folders of its own. Of the 1,663 ruled crossings, the guides by layer and the stage estimate
+were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - global route
+     - as committed (state-in valid pin trial)
+     - M7 over the slices
+   * - total wirelength, final route
+     - 1,002,356 um
+     - 981,339 um
+   * - crossings on M7 (over a slice)
+     - 34,046 um (528)
+     - 69,957 um (68,470)
+   * - crossings on M5, M4
+     - 189,407 um, 34,384 um
+     - 154,333 um, 21,405 um
+   * - overflow
+     - 0
+     - 0
+   * - setup at SS
+     - -3.4 ps
+     - +12.8 ps, TNS 0
+   * - hold at FF
+     - +6.6 ps
+     - -2.4 ps, one endpoint
+   * - slew pins over the limit at SS
+     - 3, worst 397.1 ps
+     - 0
+   * - both levels at SS
+     - insertion 595.4 ps, skew 97.6 ps
+     - insertion 592.5 ps, skew 94.7 ps
+
+Most crossings still run in the channels. The repair on the first global route had already cut them into
+segments between wire buffers at the channels' mouths, and the final route keeps those straight runs. Only the
+first global route reading the slices as core cells would let the repair buffer the shorter routes. That was not
+run, since the flow runs pin access and the repair between the first global route and the crossing rule, and
+neither should see a slice as a core cell.
+
+The one hold endpoint at FF is ``u_window.port_data[160]`` from ``st_in_data[160]``. Its path was rerouted after the
+hold repair.
