@@ -179,8 +179,9 @@ therefore reached the spine through the channels and along the edge strips. On M
 a slice and broke the slew limit (736 ps at SS), so ``flow/osu_top/rows.tcl`` closes M2 and M3 over the channels and
 the crossings take M4 to M7. With M2 to M5 closed the router fell back on the 2 um fringe that the slice's
 obstruction leaves along its edges, and the ports missed setup by 250 ps at global route, so M4 and M5 stay open.
-``flow/osu_top/grt_crossings.tcl`` now reads the slice master as a core cell for the global route that follows the
-crossing rule, so that the crossings may take M7 over the slices; the repair before it still sees the channels.
+``flow/osu_top/grt_setup.tcl`` now reads the slice master as a core cell from the first global route on, and
+``grt_crossings.tcl`` again for the route after the crossing rule. The crossings then take M7 over the slices
+(198 of 230 mm of their guides), and the repair at global route sees them there.
 
 With the port buffers in the spine, each port pin drove its whole crossing, and each output buffer drove the pin
 across it. The routed top of the second pass had 935 slew violations at sign-off, nearly all on those nets (worst

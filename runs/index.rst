@@ -497,3 +497,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - 178 slew pins extracted; repair added 123 buffers, 66 pins left on the estimate; detailed routing stopped twice on DRT-1231 and did not finish
+   * - M7 over the slices from the first global route (``runs/top_m7_crossings.rst``)
+     - global route
+     - +9.9
+     - 0
+     - -1.8
+     - 0
+     -
+     - repair found 171 slew violations (was 1,161) and added 287 buffers (was 2,095); crossings on M7 over the slices 198.2 mm; insertion 584.2 ps, skew 86.4 ps

@@ -68,9 +68,12 @@ obstructions as before, M7 over it becomes free, and the wirelength falls by 11%
 Fix
 ---
 
-``grt_crossings.tcl`` reads the slice master as a core cell for the global route that follows the crossing rule,
-and as a block again right after it. The repair at global route still runs on the first global route, whose
-crossings go through the channels.
+A first trial read the slice master as a core cell only for the global route that follows the crossing rule
+(``grt_crossings.tcl``). The repair at global route then still ran on the first global route, whose crossings go
+through the channels. In the flow as committed, ``grt_setup.tcl`` reads it as a core cell from the first global
+route on. It runs pin access itself first, with the slice still a block, and ``grt_done.tcl`` makes the slice a
+block again ahead of the crossing route. The slices are ``LOCKED``, so the repair's legalisation leaves them where
+they are, and the database written at the end of the stage has them as blocks.
 
 Global route
 ------------
@@ -111,11 +114,64 @@ were:
      - insertion 595.4 ps, skew 97.6 ps
      - insertion 592.5 ps, skew 94.7 ps
 
-Most crossings still run in the channels. The repair on the first global route had already cut them into
-segments between wire buffers at the channels' mouths, and the final route keeps those straight runs. Only the
-first global route reading the slices as core cells would let the repair buffer the shorter routes. That was not
-run, since the flow runs pin access and the repair between the first global route and the crossing rule, and
-neither should see a slice as a core cell.
+With the crossing route alone, most crossings still ran in the channels. The repair on the first global route had
+already cut them into segments between wire buffers at the channels' mouths, and the final route kept those
+straight runs. From the first global route on, the repair saw the crossings over the slices. It found 171 slew
+violations instead of 1,161 and inserted 287 buffers instead of 2,095. The stage took 23 minutes instead of 47
+(``repair_design`` 234 s instead of 1,847 s). Crossings on M5 fell from 189 to 34 mm.
 
-The one hold endpoint at FF is ``u_window.port_data[160]`` from ``st_in_data[160]``. Its path was rerouted after the
-hold repair.
+In the tables, "crossing route" is the first trial and "from the first route" is the flow as committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - global route
+     - before
+     - crossing route
+     - from the first route
+   * - first global route, wirelength
+     - 997,139 um
+     - 997,139 um
+     - 887,409 um
+   * - repair: slew violations found, buffers, resized
+     - 1,161, 2,095, 308
+     - 1,161, 2,095, 308
+     - 171, 287, 23
+   * - final wirelength
+     - 1,002,356 um
+     - 981,339 um
+     - 888,859 um
+   * - crossings on M7 (over a slice)
+     - 34,046 um (528)
+     - 69,957 um (68,470)
+     - 198,516 um (198,249)
+   * - crossings on M5
+     - 189,407 um
+     - 154,333 um
+     - 34,215 um
+   * - usage of M5 and M7
+     - 18.0%, 5.3%
+     - 15.1%, 4.1%
+     - 5.7%, 10.6%
+   * - setup at SS
+     - -3.4 ps
+     - +12.8 ps
+     - +9.9 ps, TNS 0
+   * - hold at FF
+     - +6.6 ps
+     - -2.4 ps, one endpoint
+     - -1.8 ps, TNS -3.6 ps
+   * - slew pins over the limit at SS
+     - 3
+     - 0
+     - 0
+   * - both levels at SS
+     - insertion 595.4 ps, skew 97.6 ps
+     - insertion 592.5 ps, skew 94.7 ps
+     - insertion 584.2 ps, skew 86.4 ps
+
+Neither new route has overflow. The hold misses come from the crossing route, which runs after the hold repair.
+In the first trial the miss was ``st_in_data[160]`` into ``u_window.port_data[160]``. The Vt ECO on the routed top
+aims hold at 2 ps, and at 14 ps on paths from input ports. Setup misses the global-route margin of 25 ps in all
+three.

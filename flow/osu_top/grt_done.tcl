@@ -1,3 +1,8 @@
+# SLICE MASTER
+# grt_setup.tcl read the slice master as a core cell for the first global
+# route and the repair on it; it is a block again from here.
+[[ord::get_db] findMaster osu_slice] setType BLOCK
+
 # SUPPLY PINS
 # Buffers added by the repair on the global routes reach the grid only
 # through the global rules.

@@ -25,3 +25,22 @@ foreach inst [$block getInsts] {
     }
 }
 puts "grt: M2 and M3 closed over $closed slice fringes"
+
+# M7 OVER THE SLICES
+# The global router gives a block-class instance no M7 track, so every
+# crossing went through the channels (runs/top_m7_crossings.rst). Read as a
+# core cell, the slice blocks M1 to M6 by its abstract's obstructions and
+# leaves M7 over it free, as the floorplan intends. Pin access runs here
+# first, with the slice still a block; the flow's own pin access after this
+# hook then finds no block pins to reach. The repair at global route and its
+# legalisation run with the slice as a core cell, whose placement is fixed.
+# grt_done.tcl makes it a block again before the crossing route, which reads
+# it as a core cell once more (grt_crossings.tcl).
+pin_access
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        $master setType CORE
+        puts "grt: [$master getName] read as a core cell from the first global route"
+    }
+}
