@@ -175,3 +175,13 @@ Neither new route has overflow. The hold misses come from the crossing route, wh
 In the first trial the miss was ``st_in_data[160]`` into ``u_window.port_data[160]``. The Vt ECO on the routed top
 aims hold at 2 ps, and at 14 ps on paths from input ports. Setup misses the global-route margin of 25 ps in all
 three.
+
+Detailed routing (not finished)
+-------------------------------
+
+The flow as committed was routed in detail from this global route, at eight threads. The router's first pass took
+57.6 minutes, alone on the machine, and ended with 11,082 violations. The state-in valid pin trial's route, from the
+global route before the change, ended its first pass with 11,930 after 72 minutes, while it shared the machine
+with other runs, and was stopped 80% into its second pass (5,061 violations) to free the machine. Neither route
+finished within the session, so neither has been extracted or taken to sign-off. How the crossings over the
+slices fare in extraction and in sign-off's slew check is not yet known.

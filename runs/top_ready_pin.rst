@@ -202,5 +202,10 @@ route is missed.
 Not run
 -------
 
-Detailed routing, the final report and sign-off did not run on either placement of this trial. Its global route finished with too
-little of the session left for them, since the strip tap trial's detailed route took 2 h 38 min.
+The detailed route of the placement with both pins was started from this global route, at eight threads, beside
+two other routes of the top. It ended its first pass with 11,930 violations after 72 minutes. It was stopped 80%
+into its second pass (5,061 violations) for the global-route change of ``runs/top_m7_crossings.rst``, so this
+placement has no extracted figures or sign-off.
+
+Detailed routing did not finish on either placement of this trial, and the final report and sign-off did not run on
+them. The first placement was not routed in detail at all.
