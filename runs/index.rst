@@ -505,3 +505,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      -
      - repair found 171 slew violations (was 1,161) and added 287 buffers (was 2,095); crossings on M7 over the slices 198.2 mm; insertion 584.2 ps, skew 86.4 ps
+   * - slice, parasitics restored after the SLVT recovery (``runs/slice_vt_recovery.rst``)
+     - routed, extracted
+     - +3.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - tree +0.2 ps (was -9.7), global route -2.6 ps (was -3.4); sign-off passes but for the record of the flit latency

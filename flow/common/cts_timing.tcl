@@ -11,5 +11,6 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 source $::env(COMMON_FLOW)/rebuffer_chains.tcl
+set ::vt_parasitics "estimate_parasitics -placement"
 source $::env(COMMON_FLOW)/vt_recover.tcl
 global_connect

@@ -5,6 +5,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
+set ::vt_parasitics "estimate_parasitics -placement"
 source $::env(COMMON_FLOW)/vt_recover.tcl
 check_placement
 

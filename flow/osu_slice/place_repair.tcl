@@ -5,4 +5,5 @@
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 
+set ::vt_parasitics "estimate_parasitics -placement"
 source $::env(COMMON_FLOW)/vt_recover.tcl
