@@ -79,4 +79,7 @@ the violating endpoints that it works on, and the recovery that follows cost ano
 from ``u_adam.u_mul_square.product_1[25]`` to ``u_adam.u_mul_square.y[22]`` through a 26-stage NAND/NOR carry
 chain, and its capture register is clocked 34.7 ps before its launch register. A second setup repair in
 ``grt_done.tcl`` after the recovery, without Vt moves, stopped with ``EST-0104`` ("inconsistent parasitics state")
-whether it ran inside an incremental global route or before one, so it is not in the flow.
+whether it ran inside an incremental global route or before one, so it is not in the flow. The same repair in a
+session of its own, on the trial's global-route database with its guides, took the worst slack from -2.6 to -0.7
+ps and no further, so a second repair alone would not meet the margin either. A repair of the logic must make up
+the 34.7 ps by which that path's capture clock leads its launch clock.
