@@ -77,9 +77,10 @@ Still open
 Global route still misses its margin, by 2.6 ps. The repair at global route stopped at -1.7 ps, on the 20% of
 the violating endpoints that it works on, and the recovery that follows cost another 0.9 ps. The worst path runs
 from ``u_adam.u_mul_square.product_1[25]`` to ``u_adam.u_mul_square.y[22]`` through a 26-stage NAND/NOR carry
-chain, and its capture register is clocked 34.7 ps before its launch register. A second setup repair in
+chain. Both of its registers hang on the same clock gate (``u_adam.g_gate[0]``) and part at its last branch
+buffer. The capture clock's early arrival is 34.7 ps ahead of the launch clock's late one, of which 28.9 ps comes
+back as common-path pessimism, so the skew costs the path 5.9 ps. A second setup repair in
 ``grt_done.tcl`` after the recovery, without Vt moves, stopped with ``EST-0104`` ("inconsistent parasitics state")
 whether it ran inside an incremental global route or before one, so it is not in the flow. The same repair in a
 session of its own, on the trial's global-route database with its guides, took the worst slack from -2.6 to -0.7
-ps and no further, so a second repair alone would not meet the margin either. A repair of the logic must make up
-the 34.7 ps by which that path's capture clock leads its launch clock.
+ps and no further, so a second repair alone would not meet the margin either.
