@@ -181,7 +181,11 @@ the crossings take M4 to M7. With M2 to M5 closed the router fell back on the 2 
 obstruction leaves along its edges, and the ports missed setup by 250 ps at global route, so M4 and M5 stay open.
 ``flow/osu_top/grt_setup.tcl`` now reads the slice master as a core cell from the first global route on, and
 ``grt_crossings.tcl`` again for the route after the crossing rule. The crossings then take M7 over the slices
-(198 of 230 mm of their guides), and the repair at global route sees them there.
+(198 of 230 mm of their guides), and the repair at global route sees them there. The top grid's M7 straps in the
+spine and the edge strips end within 72 nm of the slice rows. A wide strap keeps 72 nm from every wire along it,
+so the track beside it is closed in the spine and open over the slice, and a crossing on that track cannot leave
+M7 at the row's edge. ``grt_setup.tcl`` carries each such strap end 0.3 um over the slice as an M7 obstruction of
+its width, so that those tracks are closed over the slice as well.
 
 With the port buffers in the spine, each port pin drove its whole crossing, and each output buffer drove the pin
 across it. The routed top of the second pass had 935 slew violations at sign-off, nearly all on those nets (worst

@@ -513,3 +513,35 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - 0
      - tree +0.2 ps (was -9.7), global route -2.6 ps (was -3.4); sign-off passes but for the record of the flit latency
+   * - M7 over the slices, detailed route (``runs/top_m7_crossings.rst``)
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 39
+     - 17,854 after the first pass, 156 to 183 from the fourth to the 30th, 39 after the 35th; all at the spine's edges; stopped in the 36th pass without a database
+   * - M6 closed beside the slice edges (``runs/top_m7_crossings.rst``)
+     - global route
+     - +9.3
+     - 0
+     - +0.1
+     - 0
+     -
+     - via stacks stayed in the gcells astride the slice edges (392 M6 guides into a slice, was 452); dropped
+   * - M7 stripe ends carried 1 um over the slices (``runs/top_m7_crossings.rst``)
+     - global route
+     - +8.2
+     - 0
+     - -1.8
+     - 0
+     -
+     - 184 stripe ends; 10 slew pins over the limit on the estimate (was 0), crossings on M7 193.7 mm (was 198.5)
+   * - M7 stripe ends carried 0.3 um over the slices (``runs/top_m7_crossings.rst``)
+     - global route
+     - +9.8
+     - 0
+     - -1.8
+     - 0
+     -
+     - 184 stripe ends; 174 slew violations found, 291 buffers; crossings on M7 197.0 mm; no slew pin over the limit; not routed

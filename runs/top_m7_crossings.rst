@@ -176,12 +176,87 @@ In the first trial the miss was ``st_in_data[160]`` into ``u_window.port_data[16
 aims hold at 2 ps, and at 14 ps on paths from input ports. Setup misses the global-route margin of 25 ps in all
 three.
 
-Detailed routing (not finished)
--------------------------------
+Detailed routing
+----------------
 
 The flow as committed was routed in detail from this global route, at eight threads. The router's first pass took
-57.6 minutes, alone on the machine, and ended with 11,082 violations. The state-in valid pin trial's route, from the
-global route before the change, ended its first pass with 11,930 after 72 minutes, while it shared the machine
-with other runs, and was stopped 80% into its second pass (5,061 violations) to free the machine. Neither route
-finished within the session, so neither has been extracted or taken to sign-off. How the crossings over the
-slices fare in extraction and in sign-off's slew check is not yet known.
+57.6 minutes, alone on the machine, and ended with 11,082 violations (17,854 once its end-of-pass check ran). The
+state-in valid pin trial's route, from the global route before the change, ended its first pass with 11,930 after
+72 minutes, while it shared the machine with other runs, and was stopped 80% into its second pass.
+
+A second run of the same route repeated the first pass exactly (17,854) and went on. After the second pass
+(1,475) the count stalled at 156 to 183 for 25 passes and then fell to 39 in the router's guide-tile passes::
+
+    17854 2465 1475 190 170 166 166 165 160 ... 164 164 54 43 43 48 39 39
+
+All of them lie at the two edges of the spine, where crossings leave M7 over a slice row. The router's report
+after its fifth pass placed 130 of the 166 at y = 136.6 um (the south row's north edge) and 36 at y = 237.0 um
+(the north row's south edge), on M5, M6 and M7, against the slices' obstructions and ``VDD``. The global route
+puts each crossing's via stack from M7 down to M5 in the gcell that straddles the slice's edge (for example
+``net8350``: M7 from y = 11.97 to 136.8 um, M6 and M5 in the gcell 136.23 to 136.8 um), where only 0.18 um lies
+outside the slice, and often among the slice's M5 pins, which all stand on that edge.
+
+After the 35th pass 38 of the 39 were on M7, each between a signal and ``VDD`` at x = 50.3, 61.1, 82.7 um and so
+on, 10.8 um apart. These are the line ends of the top grid's M7 stripes in the spine, which stop 72 nm from each
+slice edge (``VDD`` from y = 136.692 to 236.988 um at x = 50.328 um), with a crossing on the track beside the
+stripe's end.
+
+The 36th pass, one of the router's stubborn-tile passes, took 15 minutes and left the 39. With 28 passes to go
+the route could not end within the session, so it was stopped there, without a database. Neither slew nor timing
+of the routed crossings is known yet.
+
+A global route of the same tree with M6 closed for 0.3 um beside each slice's north and south edges did not move
+the stacks. Guides on M6 that reach into a slice fell only from 452 to 392, and the via stacks stayed in the
+straddling gcells. Setup at SS was +9.3 ps and hold at FF +0.1 ps. That change was dropped.
+
+M7 stripe ends
+--------------
+
+The 38 misses on M7 follow from the spacing rule of a wide wire. A stripe of 0.544 um keeps 72 nm from every
+other wire along its whole length, so the signal track beside it is closed in the spine but open over the slice,
+where the top grid has no stripe. A crossing that comes over the slice on that track must leave M7 in the 72 nm
+between the slice's edge and the stripe's end, which no via fits. The same holds for the ``VSS`` stripes of the
+edge strips, which end 30 and 72 nm from the outer edges of the rows.
+
+``grt_setup.tcl`` now carries each of those stripe ends over the slice as an M7 obstruction of the stripe's width
+(``TOP_STRIPE_END_UM``). The obstruction keeps the same 72 nm from its neighbours, so the router closes the same
+tracks over the slice and no crossing takes them. Two global routes of the same tree found 184 stripe ends (46 at
+each row edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - global route
+     - as committed before
+     - ends carried 1 um
+     - ends carried 0.3 um
+   * - repair: slew violations found, buffers
+     - 171, 287
+     - 201, 338
+     - 174, 291
+   * - crossings on M7
+     - 198.5 mm
+     - 193.7 mm
+     - 197.0 mm
+   * - crossings on M5
+     - 34.2 mm
+     - 38.5 mm
+     - 35.7 mm
+   * - setup at SS, hold at FF
+     - +9.9 ps, -1.8 ps
+     - +8.2 ps, -1.8 ps
+     - +9.8 ps, -1.8 ps
+   * - slew pins over the limit at SS
+     - 0
+     - 10, worst 476.1 ps
+     - 0
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+Carried 1 um, the obstructions fill two gcell rows of each stripe's column, and some crossings moved into the
+channels (``output1584/A`` then took 127 um of M5 and reached 476.1 ps). Carried 0.3 um they fill only part of the
+gcell astride the edge, which is enough for detailed routing, since no via fits over the slice. The flow keeps
+0.3 um. It has not yet been routed in detail.

@@ -26,6 +26,42 @@ foreach inst [$block getInsts] {
 }
 puts "grt: M2 and M3 closed over $closed slice fringes"
 
+# M7 STRIPE ENDS AT THE SLICE ROWS
+# The top grid's M7 stripes in the spine and the edge strips stop 30 to 72 nm
+# short of the slice rows, while M7 over a slice is free. A crossing on a
+# track beside a stripe would have to leave M7 within that gap, since the
+# stripe's width keeps 72 nm of spacing all along it. Detailed routing left
+# 38 such misses after 35 passes (runs/top_m7_crossings.rst). Each stripe
+# end is carried TOP_STRIPE_END_UM over the slice as an obstruction of the
+# stripe's own width, so that no crossing takes those tracks.
+set reach [expr {round($::env(TOP_STRIPE_END_UM) * $dbu)}]
+set near [expr {round(0.2 * $dbu)}]
+set m7 [$tech findLayer M7]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "osu_slice"} { lappend slice_boxes [$inst getBBox] }
+}
+set carried 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+            foreach box $slice_boxes {
+                if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
+                if {[$wire yMin] >= [$box yMax] && [$wire yMin] - [$box yMax] <= $near} {
+                    odb::dbObstruction_create $block $m7 [$wire xMin] [expr {[$box yMax] - $reach}] [$wire xMax] [$wire yMin]
+                    incr carried
+                }
+                if {[$wire yMax] <= [$box yMin] && [$box yMin] - [$wire yMax] <= $near} {
+                    odb::dbObstruction_create $block $m7 [$wire xMin] [$wire yMax] [$wire xMax] [expr {[$box yMin] + $reach}]
+                    incr carried
+                }
+            }
+        }
+    }
+}
+puts "grt: $carried M7 stripe ends carried over the slice rows"
+
 # M7 OVER THE SLICES
 # The global router gives a block-class instance no M7 track, so every
 # crossing went through the channels (runs/top_m7_crossings.rst). Read as a
