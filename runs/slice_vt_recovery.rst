@@ -84,3 +84,7 @@ back as common-path pessimism, so the skew costs the path 5.9 ps. A second setup
 whether it ran inside an incremental global route or before one, so it is not in the flow. The same repair in a
 session of its own, on the trial's global-route database with its guides, took the worst slack from -2.6 to -0.7
 ps and no further, so a second repair alone would not meet the margin either.
+
+A further trial made both placement repairs aim at 8 ps, the placement-to-sign-off loss of the run above
+(+11.2 to +3.4 ps). Placement then ended at +15.3 ps and the tree at +2.6 ps, but global route at -3.4 ps, so the
+change was not kept. The stage margins have not been derived again from this run.
