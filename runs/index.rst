@@ -545,3 +545,27 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      -
      - 184 stripe ends; 174 slew violations found, 291 buffers; crossings on M7 197.0 mm; no slew pin over the limit; not routed
+   * - committed top from synthesis, slice views with the SLVT recovery fix (``runs/top_m7_crossings.rst``)
+     - global route
+     - +12.1
+     - 0
+     - +6.2
+     - 0
+     -
+     - placement +74.4 ps, tree +14.2 ps; insertion 500.2 to 583.0 ps, skew 82.9 ps over both levels; no slew pin over the limit
+   * - the same, detailed route (``runs/top_m7_crossings.rst``)
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 105
+     - 17,660 after the first pass, 105 from the eighth to the eleventh; all at the south row's north edge, none at the north row's; stopped in the twelfth pass without a database
+   * - slice layer RC fitted on nets over 20 um and over 3 um (``runs/rc_fit_sample.rst``)
+     - routed, extracted
+     - +3.4
+     -
+     -
+     -
+     -
+     - nets over 20 um within 10%: 96.5% and 91.3% (flow's figures 87.7%); estimated WNS 28.3 and 15.1 ps from extraction (flow's 6.0)

@@ -260,3 +260,58 @@ Carried 1 um, the obstructions fill two gcell rows of each stripe's column, and 
 channels (``output1584/A`` then took 127 um of M5 and reached 476.1 ps). Carried 0.3 um they fill only part of the
 gcell astride the edge, which is enough for detailed routing, since no via fits over the slice. The flow keeps
 0.3 um. It has not yet been routed in detail.
+
+Detailed routing with the stripe ends carried
+---------------------------------------------
+
+The committed flow (commit cb58334) ran from synthesis at eight threads, beside probes of two threads, with the slice
+views of ``runs/slice_vt_recovery.rst`` (the SLVT recovery fix, same floorplan and pins as the release's). The
+stages before detailed routing gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - both levels at SS
+   * - placement
+     - +74.4 ps
+     - -0.4 ps
+     -
+   * - clock tree
+     - +14.2 ps
+     - +8.2 ps
+     - insertion 501.1 to 564.8 ps, skew 63.7 ps
+   * - global route
+     - +12.1 ps
+     - +6.2 ps
+     - insertion 500.2 to 583.0 ps, skew 82.9 ps
+
+Global route had no overflow and no slew pin over the limit. Detailed routing then counted, pass by pass::
+
+    17660 2260 1528 150 113 108 106 105 105 105 105
+
+The first pass took about 60 minutes and the second about 55, the later ones 2 to 3 minutes each. After the
+eleventh pass the route was stopped without a database, since the count had not moved for four passes and the
+stubborn-tile passes of the earlier route had each taken 15 minutes.
+
+All 105 violations of the router's report after its tenth pass lie at the south row's north edge (y = 132 to
+137 um), none at the north row's south edge, which had 36 in the route before the change. They are shorts and
+spacing misses on M6 and M7, between crossings, the ends of the top grid's ``VDD`` stripes, their carried ends and
+the slices' M6 obstructions: 9 at ``u_slice_0``, none at ``u_slice_1``, 40 at ``u_slice_2`` and 56 at
+``u_slice_3``.
+
+The two edges differ in the phase of the top's M6 tracks (pitch 64 nm, offset 16 nm, wires 32 nm wide, 32 nm
+spacing). Below the north row's edge (y = 237.060 um) the nearest track lies at 237.008 um, 36 nm clear of the
+slice's M6 obstruction and inside the 72 nm gap before the stripes' ends (236.988 um). Above the south row's edge
+(y = 136.620 um) the track at 136.656 um is 20 nm from the obstruction, too close, and the next one, at
+136.720 um, lies beyond the stripes' ends (136.692 um), beside the stripes themselves. A crossing that comes down
+beside a stripe at the south edge therefore finds no place for its M7 to M6 via outside the slice. The figures
+are read from ``5_1_grt.odb`` of this run (track grids, slice boxes and the abstract's M6 obstruction, which
+reaches the pin edge).
+
+Two changes would give the south edge the north edge's conditions; neither has been tried. The south row could
+stand 16 nm lower (its edge at 136.604 um, with a track 36 nm clear of it), or the stripes beside that edge could
+end beyond the first legal track, so that a crossing's via fits between the slice and the stripe's end.
