@@ -309,42 +309,47 @@ at 1, with every clock at 10 ns. There are no other exceptions.
 Stage margins
 -------------
 
-A stage's margin is the setup slack at SS that it must hold so that what the later stages cost still leaves the
-extracted design at zero or better. We take each cost from the block's own build: the change of WNS from the end of
-the stage to the extracted design before the Vt ECO, in the build of ``runs/make_signoff.rst`` (commit 2a57745),
-and floor it at zero.
+A stage's margin is the setup slack at SS that it must hold so that what the later stages cost still leaves
+sign-off at zero or better. Sign-off reads the routed design after the Vt ECO, so each cost runs from the end of
+the stage to the extracted design after that ECO, in the level's own build, and the margin is that cost floored
+at zero. The ECO is a flow stage like the others: what it gains counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 12 12 12 16 16 16
 
-   * - level
+   * - level (build)
      - placement
      - tree
      - global route
-     - extracted
+     - after the Vt ECO
      - margins (place, tree, route)
      - repair aims at
-   * - ``osu_slice``
-     - -1.2 ps
-     - -10.1 ps
-     - -27.5 ps
-     - +3.0 ps
-     - 0, 0, 0 ps
+   * - ``osu_slice`` (``runs/slice_vt_recovery.rst``)
+     - +11.2 ps
+     - +0.2 ps
+     - -2.6 ps
+     - +3.4 ps
+     - 8, 0, 0 ps
      - 0 ps at every stage
-   * - ``osu_top``
+   * - ``osu_top`` (``runs/make_signoff.rst``, commit 2a57745)
      - +18.0 ps
      - -56.7 ps
      - -61.3 ps
-     - -86.6 ps
+     - -86.6 ps before the ECO
      - 105, 30, 25 ps
      - 105 ps after placement, 30 ps after the tree and global route
 
-Every later stage of the slice gained, because the platform's layer figures overstate the extracted capacitance,
-so its margins are zero. The top lost 75 ps to the tree, mostly on port paths whose capture registers were clocked
-about 100 ps before the port budgets' reference register (``doc/clock.rst``), and another 25 ps from global route
-to extraction. The figures change once the estimates use the fitted layer RC and the spine is balanced, and the
-margins are then derived again from the new build.
+The slice loses 7.8 ps from placement to sign-off and gains from the tree on, because the Vt ECO takes back
+27.5 ps that extraction costs. Its placement repair still aims at 0 ps: a trial that aimed both placement repairs
+at 8 ps ended placement at +15.3 ps and the tree at +2.6 ps, but global route at -3.4 ps instead of -2.6 ps
+(``runs/slice_vt_recovery.rst``), so the aim was not raised. Placement meets its floor of 8 ps without it. Global
+route misses its floor of 0 ps by 2.6 ps in that build.
+
+The top's floors still come from the build of ``runs/make_signoff.rst``, measured to the extraction before the Vt
+ECO, since no top of the present flow has been extracted: the committed top routed from synthesis reached +74.4,
++14.2 and +12.1 ps at placement, tree and global route, and its detailed route was stopped
+(``runs/top_m7_crossings.rst``). They are derived again from the first extracted top of this flow.
 
 The floors are ``SLICE_MARGIN_PLACE_PS``, ``SLICE_MARGIN_CTS_PS`` and ``SLICE_MARGIN_GRT_PS`` in
 ``flow/osu_slice/config.mk`` and ``TOP_MARGIN_*_PS`` in ``flow/osu_top/config.mk``. Each stage's timing report

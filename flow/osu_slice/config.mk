@@ -103,10 +103,11 @@ export HOLD_SLACK_MARGIN = 10
 # them, repair at global route ran 30 minutes and 2,900 moves with WNS stuck at
 # -28.1 ps for the last 900 (run 9).
 export TNS_END_PERCENT = 20
-# Each stage must end with the setup slack that the later stages cost. In
-# the build of runs/make_signoff.rst every later stage gained (placement
-# -1.2, tree -10.1, global route -27.5, extracted +3.0 ps), so no stage
-# needs more than zero (doc/flow.rst).
-export SLICE_MARGIN_PLACE_PS = 0
+# Each stage must end with the setup slack that the later stages cost, up to
+# sign-off after the Vt ECO. In runs/slice_vt_recovery.rst placement ended at
+# +11.2, the tree at +0.2, global route at -2.6 and sign-off's design at
+# +3.4 ps, so placement needs 8 ps and the later stages zero (doc/flow.rst).
+# Repair aims at 0 ps: aimed at 8 ps, global route came out 0.8 ps worse.
+export SLICE_MARGIN_PLACE_PS = 8
 export SLICE_MARGIN_CTS_PS = 0
 export SLICE_MARGIN_GRT_PS = 0

@@ -60,7 +60,7 @@ run that made the figure.
 | scan chains at most about 1,200 flops | flush PASS: slice 4 chains, 3,500 flops; top 44 chains, 40,919 flops | `make scan-check-slice`, `make scan-check-top` in `runs/release_1_0.rst` |
 | static IR drop, 1% slice and 1.5% top | slice 0.31% VDD, 0.37% VSS; top 1.09% VDD, 1.07% VSS at 286.7 mW | sign-off in `runs/release_1_0.rst` |
 | fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 96.3% of nets within 10%, WNS 27.1 ps apart (flow RC 88.3%, 5.4 ps); top on the platform's figures, 63.0%, 66.9 ps apart | `make rc-fit-slice`, `make rc-fit-top` in `runs/release_1_0.rst` |
-| stage margins (slice 0/0/0, top 105/30/25 ps) | missed: slice tree -9.7 and global route -3.4 ps; top -5.1, -82.0, -84.2 ps. With the parasitics restored after the SLVT recovery the slice reads +0.2 and -2.6 ps (stage reports) | `make margin-check` in `runs/release_1_0.rst`; `runs/slice_vt_recovery.rst` |
+| stage margins (slice 8/0/0 ps, measured to sign-off; top 105/30/25 ps, from an older build) | missed: at the release, slice tree -9.7 and global route -3.4 ps against 0, top -5.1, -82.0, -84.2 ps. With the parasitics restored after the SLVT recovery the slice reads +11.2, +0.2 and -2.6 ps (global route misses); the committed top routed from synthesis reads +74.4, +14.2 and +12.1 ps (stage reports) | `make margin-check` in `runs/release_1_0.rst`; `runs/slice_vt_recovery.rst`, `runs/top_m7_crossings.rst` |
 | sign-off | slice SIGNOFF PASS, release bars passed; top SIGNOFF OPEN on slack and electrical, release bars failed on the same two; DRC and LVS pass | `runs/signoff.csv`, `runs/release_1_0.rst` |
 
 ## Size
@@ -131,7 +131,7 @@ The rows of `signoff/pending`, each with its figure:
 - `osu_top:slack`: setup -90.7 ps at SS from st_out_ready into u_egress.st_port[60] (595 endpoints), output setup -39.9 ps at ag_data[208] (9 endpoints), setup -2.6 ps at TT from grad_offset[3] (runs/release_1_0.rst); with the state-out port register pair, setup -107.8 ps at SS from grad_offset[8] into u_ingress.port_slot[0] (17 ingress port endpoints), outputs met, hold -1.1 ps at FF on one scan path (runs/top_st_port_pair.rst); with the gradient edge registers, setup -29.2 ps at SS from st_out_ready into u_egress.st_show_copy[6] (9 endpoints), hold -27.0 ps at FF from grad_offset[2] into u_ingress.edge_offset[2] (85 endpoints) (runs/top_edge_registers.rst); the strip clock taps meet hold at FF at the tree (+7.9 ps) and at global route (+6.9 ps), setup -11.7 ps at global route (runs/top_strip_taps.rst); with st_out_ready on the middle channel, setup +6.2 ps and hold +8.1 ps at the tree, not yet routed (runs/top_ready_pin.rst); routed with the strip clock taps, setup -10.9 ps at SS from st_in_valid into u_window.in_left[17] (16 endpoints), hold met at every corner (+2.2 ps at FF) (runs/top_strip_taps.rst); with M7 over the slices from the first global route, setup +9.9 ps at SS and hold -1.8 ps at FF (two endpoints) at global route, detailed route stopped at 39 violations (runs/top_m7_crossings.rst); the committed top with the stripe ends carried, setup +12.1 ps at SS and hold +6.2 ps at FF at global route, not yet extracted (runs/top_m7_crossings.rst)
 - `flat-timing`: setup WNS -88.1 ps at SS (598 endpoints); hold +11.3 ps at SS and +2.1 ps at FF pass (runs/release_1_0.rst); setup -22.8 ps at SS, hold -19.1 ps at FF with the gradient edge registers (runs/top_strip_taps.rst); setup -0.1 ps at SS (st_in_valid), hold +2.3 ps at FF with the strip clock taps (runs/top_strip_taps.rst)
 - `rc-fit`: slice with the fitted RC: 96.3% of 1,915 nets within 10%, WNS 27.1 ps apart (88.3% and 5.4 ps with the flow's RC); top on the platform's figures: 63.0% of 10,676 nets within 10%, WNS 66.9 ps apart (runs/release_1_0.rst); port wires across the slice rows have coupling that no per-layer figure follows (doc/timing_checks.rst); slice fits on nets over 20 um and over 3 um bring 96.5% and 91.3% of the nets over 20 um within 10% but put the estimated WNS 28.3 and 15.1 ps from extraction, since each fit raises M2's capacitance over the short nets of the worst paths (runs/rc_fit_sample.rst)
-- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0; top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/release_1_0.rst); +61.5, -14.9 and -106.7 ps at the top with the state-out port register pair (runs/top_st_port_pair.rst); +74.0, -21.6 and -33.4 ps at the top with the gradient edge registers (runs/top_edge_registers.rst); +74.0, -21.6 and -11.7 ps at the top with the strip clock taps (runs/top_strip_taps.rst); slice tree +0.2 and global route -2.6 ps against 0 with the parasitics restored after the SLVT recovery (runs/slice_vt_recovery.rst); top +74.4, +14.2 and +12.1 ps with the stripe ends carried (runs/top_m7_crossings.rst)
+- `margin-check`: slice tree -9.7 and global route -3.4 ps against 0; top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/release_1_0.rst); +61.5, -14.9 and -106.7 ps at the top with the state-out port register pair (runs/top_st_port_pair.rst); +74.0, -21.6 and -33.4 ps at the top with the gradient edge registers (runs/top_edge_registers.rst); +74.0, -21.6 and -11.7 ps at the top with the strip clock taps (runs/top_strip_taps.rst); slice tree +0.2 and global route -2.6 ps against 0 with the parasitics restored after the SLVT recovery (runs/slice_vt_recovery.rst); top +74.4, +14.2 and +12.1 ps with the stripe ends carried (runs/top_m7_crossings.rst); measured to sign-off after the Vt ECO, the slice's floors are 8, 0 and 0 ps and its build of runs/slice_vt_recovery.rst misses only global route, by 2.6 ps (doc/flow.rst)
 
 Also open:
 
