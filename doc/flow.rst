@@ -332,12 +332,12 @@ at zero. The ECO is a flow stage like the others: what it gains counts.
      - +3.4 ps
      - 8, 0, 0 ps
      - 0 ps at every stage
-   * - ``osu_top`` (``runs/make_signoff.rst``, commit 2a57745)
-     - +18.0 ps
-     - -56.7 ps
-     - -61.3 ps
-     - -86.6 ps before the ECO
-     - 105, 30, 25 ps
+   * - ``osu_top`` (``runs/top_m7_crossings.rst``)
+     - +74.4 ps
+     - +14.2 ps
+     - +12.1 ps
+     - +42.2 ps
+     - 33, 0, 0 ps
      - 105 ps after placement, 30 ps after the tree and global route
 
 The slice loses 7.8 ps from placement to sign-off and gains from the tree on, because the Vt ECO takes back
@@ -346,10 +346,12 @@ at 8 ps ended placement at +15.3 ps and the tree at +2.6 ps, but global route at
 (``runs/slice_vt_recovery.rst``), so the aim was not raised. Placement meets its floor of 8 ps without it. Global
 route misses its floor of 0 ps by 2.6 ps in that build.
 
-The top's floors still come from the build of ``runs/make_signoff.rst``, measured to the extraction before the Vt
-ECO, since no top of the present flow has been extracted: the committed top routed from synthesis reached +74.4,
-+14.2 and +12.1 ps at placement, tree and global route, and its detailed route was stopped
-(``runs/top_m7_crossings.rst``). They are derived again from the first extracted top of this flow.
+The top loses 60.2 ps to the clock tree and 2.1 ps to global route, and gains 30.1 ps from global route to
+sign-off: 32.2 ps in all from placement. Its figures come from the committed top routed from synthesis at eight threads, whose route was stopped after
+six passes with 108 violations and finished at 15 threads; sign-off's setup at SS is the last column. The repair
+aims stay where that run had them, above the floors, and every stage of that run meets its floor. The floors
+before it (105, 30 and 25 ps) came from the build of ``runs/make_signoff.rst``, measured to the extraction before
+the Vt ECO.
 
 The floors are ``SLICE_MARGIN_PLACE_PS``, ``SLICE_MARGIN_CTS_PS`` and ``SLICE_MARGIN_GRT_PS`` in
 ``flow/osu_slice/config.mk`` and ``TOP_MARGIN_*_PS`` in ``flow/osu_top/config.mk``. Each stage's timing report

@@ -569,3 +569,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - nets over 20 um within 10%: 96.5% and 91.3% (flow's figures 87.7%); estimated WNS 28.3 and 15.1 ps from extraction (flow's 6.0)
+   * - the same, route stopped after six passes at 15 threads, extracted (``runs/top_m7_crossings.rst``)
+     - routed, extracted
+     - +42.2
+     - 0
+     - +1.4
+     - 0
+     - 108
+     - sign-off's slack and clocks met, one slew pin 4.1 ps over; flat timing +3.2 ps at SS, hold +1.4 ps at FF; insertion 581.0 ps, skew 83.5 ps at SS; SLVT 3.8%

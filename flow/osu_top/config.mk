@@ -87,19 +87,19 @@ export CAP_MARGIN = 30
 
 # STAGE MARGINS
 # Each stage must end with the setup slack that the later stages cost, at
-# SS. In the build of runs/make_signoff.rst the top read +18.0 ps after
-# placement, -56.7 after the tree, -61.3 after global route and -86.6
-# extracted before the Vt ECO, so placement must hold 105, the tree 30 and
-# global route 25 ps (doc/flow.rst). Repair after placement aims at the
-# placement margin, and repair after the tree and global route at the tree's,
-# which covers global route's. Hold slack is kept at the fast corner with
+# SS, up to sign-off after the Vt ECO. The committed top routed from
+# synthesis (runs/top_m7_crossings.rst) read +74.4 ps after placement, +14.2
+# after the tree, +12.1 after global route and +42.2 at sign-off, so
+# placement must hold 33 ps and the later stages zero (doc/flow.rst).
+# Repair aims higher, as in that run: 105 ps after placement, and 30 ps
+# after the tree and global route. Hold slack is kept at the fast corner with
 # 10 ps in hand. With 5 ps, the port pair trial (runs/top_st_port_pair.rst)
 # went from +4.8 ps at global route to -1.1 ps extracted.
-export TOP_MARGIN_PLACE_PS = 105
-export TOP_MARGIN_CTS_PS = 30
-export TOP_MARGIN_GRT_PS = 25
-export TOP_PLACE_SETUP_MARGIN = $(TOP_MARGIN_PLACE_PS)
-export SETUP_SLACK_MARGIN = $(TOP_MARGIN_CTS_PS)
+export TOP_MARGIN_PLACE_PS = 33
+export TOP_MARGIN_CTS_PS = 0
+export TOP_MARGIN_GRT_PS = 0
+export TOP_PLACE_SETUP_MARGIN = 105
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
