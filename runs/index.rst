@@ -544,7 +544,7 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - -1.8
      - 0
      -
-     - 184 stripe ends; 174 slew violations found, 291 buffers; crossings on M7 197.0 mm; no slew pin over the limit; not routed
+     - 184 stripe ends; 174 slew violations found, 291 buffers; crossings on M7 197.0 mm; no slew pin over the limit; routed from synthesis in the rows below
    * - committed top from synthesis, slice views with the SLVT recovery fix (``runs/top_m7_crossings.rst``)
      - global route
      - +12.1

@@ -202,8 +202,8 @@ slice edge (``VDD`` from y = 136.692 to 236.988 um at x = 50.328 um), with a cro
 stripe's end.
 
 The 36th pass, one of the router's stubborn-tile passes, took 15 minutes and left the 39. With 28 passes to go
-the route could not end within the session, so it was stopped there, without a database. Neither slew nor timing
-of the routed crossings is known yet.
+the route could not end in the time available, so it was stopped there, without a database. Slew and timing of
+the routed crossings come from the six-pass route below.
 
 A global route of the same tree with M6 closed for 0.3 um beside each slice's north and south edges did not move
 the stacks. Guides on M6 that reach into a slice fell only from 452 to 392, and the via stacks stayed in the
@@ -259,7 +259,7 @@ each row edge):
 Carried 1 um, the obstructions fill two gcell rows of each stripe's column, and some crossings moved into the
 channels (``output1584/A`` then took 127 um of M5 and reached 476.1 ps). Carried 0.3 um they fill only part of the
 gcell astride the edge, which is enough for detailed routing, since no via fits over the slice. The flow keeps
-0.3 um. It has not yet been routed in detail.
+0.3 um. Its detailed route follows.
 
 Detailed routing with the stripe ends carried
 ---------------------------------------------
