@@ -185,7 +185,11 @@ obstruction leaves along its edges, and the ports missed setup by 250 ps at glob
 spine and the edge strips end within 72 nm of the slice rows. A wide strap keeps 72 nm from every wire along it,
 so the track beside it is closed in the spine and open over the slice, and a crossing on that track cannot leave
 M7 at the row's edge. ``grt_setup.tcl`` carries each such strap end 0.3 um over the slice as an M7 obstruction of
-its width, so that those tracks are closed over the slice as well.
+its width, so that those tracks are closed over the slice as well. Routed so, the north row's edge is clean, but
+the south row's is not (``runs/top_m7_crossings.rst``): the top's M6 tracks (64 nm pitch) stand 36 nm clear of the
+north row's edge, inside the gap before the strap ends, and 84 nm clear of the south row's, beyond them, so a
+crossing there finds no place outside the slice for its via to M6. The rows' edges are not yet placed on the same
+track phase.
 
 With the port buffers in the spine, each port pin drove its whole crossing, and each output buffer drove the pin
 across it. The routed top of the second pass had 935 slew violations at sign-off, nearly all on those nets (worst
