@@ -61,7 +61,7 @@ Vt ECO on the routed database
 
 The fill step of each level sources ``flow/common/eco_vt_apply.tcl`` (``POST_DENSITY_FILL_TCL``) on the routed
 database. It runs ``flow/common/eco_vt.tcl`` in a session of its own, which extracts with OpenRCX, reads the SPEF for
-each corner and chooses Vt swaps in four phases:
+each corner and chooses Vt swaps in five phases:
 
 - RVT cells with under 25 ps of setup slack go to LVT.
 - LVT cells with under 2 ps go to SLVT, worst first, while SLVT cells with over 15 ps go back to LVT so that the
@@ -73,6 +73,11 @@ each corner and chooses Vt swaps in four phases:
   from input ports are held to 14 ps, since sign-off picks the ports' reference register from its own parasitics
   and that register's clock came about 10 ps earlier there than in the flow. A swap that leaves under 10 ps of
   setup is undone.
+- A cell whose output slew is over 304 ps (5% under the kit's 320 ps) goes a Vt faster, RVT to LVT or LVT to
+  SLVT under the cap. Repair judged those nets on estimated parasitics, and on the committed top the extracted
+  slew of one spine buffer driving two slices came out at 324.1 ps (``runs/top_m7_crossings.rst``). On that
+  database the phase swapped two cells and left no driver over 304 ps. A swap does nothing for the slew that a
+  long wire adds at its far end, so load pins are not taken.
 
 Clock gates, delay cells, ties and cells on clock nets keep their Vt. The SPEF is read again after every batch.
 The swaps go to ``6_eco_swaps.txt`` under the database's own instance names, and the fill step applies them with

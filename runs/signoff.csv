@@ -1,7 +1,7 @@
 name,figure,value
-osu_slice,bench_flit_latency_cycles,26
-osu_slice,bench_steady_end_ns,2429
-osu_slice,bench_steady_start_ns,988.2
+osu_slice,bench_flit_latency_cycles,27
+osu_slice,bench_steady_end_ns,2429.9
+osu_slice,bench_steady_start_ns,989.1
 osu_slice,bench_throughput_pct,100
 osu_slice,cell_area_um2,5522.54
 osu_slice,core_area_um2,14900.3
@@ -15,9 +15,9 @@ osu_slice,setup_slack_ns,0.002006
 osu_slice,synth_cells,40619
 osu_slice,timed_endpoints,14822
 osu_slice,wire_length_um,190150
-osu_top,bench_flit_latency_cycles,26
-osu_top,bench_steady_end_ns,2429
-osu_top,bench_steady_start_ns,988.2
+osu_top,bench_flit_latency_cycles,27
+osu_top,bench_steady_end_ns,2429.9
+osu_top,bench_steady_start_ns,989.1
 osu_top,bench_throughput_pct,100
 osu_top,cell_area_um2,9387.65
 osu_top,core_area_um2,209334

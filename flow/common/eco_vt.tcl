@@ -27,6 +27,9 @@
 #      budget is taken from a reference register's clock pin that sign-off
 #      picks from its own parasitics, and that pin's clock came about 10 ps
 #      earlier there than in this session.
+#   5. A cell whose output slew is within eco_slew_margin percent of the
+#      kit's limit becomes a Vt faster (RVT to LVT, LVT to SLVT under the
+#      cap), since repair judged those nets on estimated parasitics.
 #
 # Clock gates, clock cells, delay cells and ties keep their Vt. Flops move
 # only as the launching flop of a path in phases 2 and 4.
@@ -41,6 +44,9 @@ set eco_hold_setup_floor 25.0
 set eco_hold_setup_undo 10.0
 set eco_hold_rounds 4
 set eco_port_hold_margin 12.0
+# Every output pin of the kit's Liberty carries max_transition 320 ps.
+set eco_slew_limit 320.0
+set eco_slew_margin 5.0
 
 # PARASITICS
 # ECO_ESTIMATE=1 times a global-route database instead, to try the script.
@@ -367,6 +373,48 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
 }
 utl::info FLW 982 "Vt ECO: $hold_slowed swaps to a slower Vt for hold ($hold_undone undone)"
 eco_corner_report "after hold repair"
+
+# 5. FASTER VT FOR SLEW
+# Only the drivers' own output pins are taken, since a Vt swap does nothing
+# for the slew that a long wire adds at its far end. The check runs on this
+# session's tighter limit, read from the report's violator lines. A line of
+# that table that does not parse stops the ECO.
+proc eco_slew_pins {limit} {
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} { continue }
+        if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+            utl::error FLW 993 "Vt ECO: unread slew line: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_property $pin direction] eq "output"} { dict set pins $name $slew }
+    }
+    return $pins
+}
+set slew_target [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set slew_pins [eco_slew_pins $slew_target]
+set slew_faster 0
+foreach name [dict keys $slew_pins] {
+    set cell [[get_pins $name] instance]
+    set ref [get_property $cell ref_name]
+    set vt [eco_vt $ref]
+    if {$vt ni {R L} || ![dict exists $movable [get_full_name $cell]]} { continue }
+    if {$vt eq "L" && [eco_slvt_count] >= $allowed} { continue }
+    if {[eco_swap $cell [dict get {R L L SL} $vt]]} { incr slew_faster }
+}
+eco_parasitics
+set slew_after [eco_slew_pins $slew_target]
+set_max_transition $eco_slew_limit [current_design]
+utl::info FLW 994 [format "Vt ECO: %d driver pins over %.0f ps, %d cells a Vt faster, %d driver pins over it after" \
+    [dict size $slew_pins] $slew_target $slew_faster [dict size $slew_after]]
+foreach name [dict keys $slew_after] {
+    utl::warn FLW 995 "Vt ECO: $name at [dict get $slew_after $name] ps"
+}
+eco_corner_report "after slew"
 eco_report "after"
 
 set slvt_count [eco_slvt_count]
