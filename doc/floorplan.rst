@@ -36,7 +36,7 @@ height that is left.
    * - edge strip ``e``
      - 9.990 um
      - 9.990 um
-     - ``TOP_EDGE_UM`` = 10, on whole rows (0.270 um), the south row 16 nm lower (see below)
+     - ``TOP_EDGE_UM`` = 10, on whole rows (0.270 um)
    * - slice row width
      - 447.768 um
      - 541.944 um
@@ -186,11 +186,12 @@ spine and the edge strips end within 72 nm of the slice rows. A wide strap keeps
 so the track beside it is closed in the spine and open over the slice, and a crossing on that track cannot leave
 M7 at the row's edge. ``grt_setup.tcl`` carries each such strap end 0.3 um over the slice as an M7 obstruction of
 its width, so that those tracks are closed over the slice as well. Routed so, the north row's edge is clean, but
-the south row's is not (``runs/top_m7_crossings.rst``): the top's M6 tracks (64 nm pitch) stand 36 nm clear of the
-north row's edge, inside the gap before the strap ends, and 84 nm clear of the south row's, beyond them, so a
-crossing there finds no place outside the slice for its via to M6. ``slices.tcl`` therefore lowers the south row
-by 16 nm, off the row grid, so that its edge stands 52 nm from the nearest M6 track outside it, as the north row's
-does. The slice's signal pins are on M5, which runs upright, so the shift leaves them on their tracks.
+the south row's is not (``runs/top_m7_crossings.rst``). The top's M6 tracks (64 nm pitch) stand 36 nm clear of
+the north row's edge and 84 nm clear of the south row's, yet a trial with the south row 16 nm lower, on the north
+edge's phase, left as many violations there, so the phase is not the cause. The violations lie on the tracks in
+line with the top grid's ``VDD`` stripes, which run the spine's whole height and end 72 nm from both rows: a
+crossing over the slice on such a track meets the carried stripe end and drops to M6 inside the slice. Why only
+the south row's edge is affected is not known. The rows stay on the row grid.
 
 With the port buffers in the spine, each port pin drove its whole crossing, and each output buffer drove the pin
 across it. The routed top of the second pass had 935 slew violations at sign-off, nearly all on those nets (worst

@@ -577,3 +577,27 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - 108
      - sign-off's slack and clocks met, one slew pin 4.1 ps over; flat timing +3.2 ps at SS, hold +1.4 ps at FF; insertion 581.0 ps, skew 83.5 ps at SS; SLVT 3.8%
+   * - south row lowered 16 nm onto the north edge's M6 track phase, seven threads (``runs/top_m7_crossings.rst``)
+     - global route
+     - +11.3
+     - 0
+     - +7.4
+     - 0
+     -
+     - placement +65.9 ps, tree -14.5 ps; insertion 500.1 to 597.1 ps, skew 97.0 ps over both levels; the clean build of the same commit at eight threads gave the same figures
+   * - the same, detailed route (``runs/top_m7_crossings.rst``)
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 110
+     - 17,957 after the first pass, 110 after the eleventh; all at the south row's edge, within 0.06 um of a VDD stripe's footprint; stopped in the twelfth pass without a database; the row went back to the row grid
+   * - slew phase of the Vt ECO on the six-pass top (``runs/top_m7_crossings.rst``)
+     - routed, ECO session
+     - +34.1
+     - 0
+     - +1.4
+     -
+     -
+     - 2 drivers over 304 ps taken a Vt faster (place8826 to SLVT), none left; not signed off

@@ -165,3 +165,24 @@ Not run or not judged
 - No ECO beyond the finish step's Vt ECO was run on this build.
 - The IR drop, the ``scan_out[33]`` port and the SS hold path were read from the report only.
 - ``make signoff`` was run once. Its status was FAIL (the make target fails when a step fails).
+
+Clean build of c2e2d6a, stopped in the top's detailed route
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_SLICE_CORES=2`` ran on a fresh clone of commit ``c2e2d6a`` with an empty ``HOME``, the flow
+at the pinned eight threads. The slice was built to its views in 70 minutes, and its sign-off, beside the top's
+flow, gave::
+
+    PASS  slack        36 of 36 items passed, 1241 s
+    PASS  clocks       10 of 10 items passed, 1472 s
+    PASS  drc          3 of 3 items passed, 1890 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS osu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +3.4 ps and hold +7.9 ps, 31.95 mW and 5,519.1 um2 of cells. ``lock`` had nothing to compare, since
+the clone has no locked copy beside it. The figures are in ``runs/signoff.csv``.
+
+The top ran to the first pass of detailed routing with the same figures as the seven-thread trial of that commit
+(``runs/top_m7_crossings.rst``, "South row on the north edge's track phase"), whose route had by then stalled at
+the south row's edge. The build was stopped in the top's second pass, so the top was not signed off and no own
+check ran on this build.

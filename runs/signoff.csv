@@ -3,18 +3,18 @@ osu_slice,bench_flit_latency_cycles,27
 osu_slice,bench_steady_end_ns,2429.9
 osu_slice,bench_steady_start_ns,989.1
 osu_slice,bench_throughput_pct,100
-osu_slice,cell_area_um2,5522.54
+osu_slice,cell_area_um2,5519.07
 osu_slice,core_area_um2,14900.3
 osu_slice,die_area_um2,15973.6
 osu_slice,excepted_endpoints,0
 osu_slice,exceptions,2
-osu_slice,hold_slack_ns,0.007921
+osu_slice,hold_slack_ns,0.007909
 osu_slice,period_ns,0.9375
-osu_slice,power_mw,31.9129
-osu_slice,setup_slack_ns,0.002006
+osu_slice,power_mw,31.9505
+osu_slice,setup_slack_ns,0.003358
 osu_slice,synth_cells,40619
 osu_slice,timed_endpoints,14822
-osu_slice,wire_length_um,190150
+osu_slice,wire_length_um,190077
 osu_top,bench_flit_latency_cycles,27
 osu_top,bench_steady_end_ns,2429.9
 osu_top,bench_steady_start_ns,989.1

@@ -366,3 +366,79 @@ The project's own checks on the same build, with the slice of ``runs/slice_vt_re
        stage reports written again against them: ``PASS margin_check osu_top``, the slice still failing
 
 ``drc`` and ``lvs`` were not run: the router's 108 violations would fail ``drc``.
+
+South row on the north edge's track phase
+-----------------------------------------
+
+Commit ``c2e2d6a`` lowered the south row by 16 nm (``slices.tcl``), so that its pin edge (136.604 um) stood 52 nm
+from the nearest M6 track outside it, as the north row's edge (237.060 um) does. The floorplan read back as
+planned: ``FLW-0992 slices: nearest M6 track 52 nm outside the north row's edge, south row lowered 16 nm to
+match``, and the top grid's 47 ``VDD`` stripe ends at each row lay 72 nm from the slices (136.676 and 236.988 um,
+read from ``2_floorplan.odb``).
+
+The trial ran that commit's flow from synthesis at seven threads, in a trial checkout with ``NUM_CORES`` lowered
+there, with the slice views of ``runs/slice_vt_recovery.rst``. A clean clone of the same commit, under ``make
+signoff`` at the pinned eight threads, gave the same stage figures to the tenth of a picosecond and the same
+count after the router's first pass (17,957), so the two runs are one result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - both levels at SS
+   * - placement
+     - +65.9 ps
+     - +1.2 ps
+     -
+   * - clock tree
+     - -14.5 ps
+     - +8.7 ps
+     - insertion 501.4 to 580.0 ps, skew 78.6 ps
+   * - global route
+     - +11.3 ps
+     - +7.4 ps
+     - insertion 500.1 to 597.1 ps, skew 97.0 ps
+
+Global route had no overflow. Detailed routing counted::
+
+    17957 2223 1433 129 116 116 115 115 112 110 110
+
+and was stopped in its twelfth pass without a database. All 110 violations of the report after the eleventh pass
+lie at the south row's edge again (36 at ``u_slice_0``, none at ``u_slice_1``, 38 at ``u_slice_2``, 36 at
+``u_slice_3``), none at the north row's. Every one lies within 0.06 um of the footprint of a top grid ``VDD``
+stripe in x. These stripes run the spine's whole height and end 72 nm from both rows. The crossings on the tracks
+in line with them come over the slice on M7, meet the carried stripe end and drop to M6 inside the slice::
+
+    violation type: Short
+        srcs: net:net865 inst:u_slice_3
+        bbox = (482.2930, 136.0640) - (482.4110, 136.0960) on Layer M6
+    violation type: Short
+        srcs: net:VDD net:net865
+        bbox = (482.3280, 136.6760) - (482.3360, 137.0670) on Layer M7
+
+The M6 track phase is therefore not the cause, and the south row is back on the row grid. Why the north row's edge
+routes clean under the same stripes is not known. Against the committed floorplan, the trial's placement ended
+8.5 ps lower and its tree 28.7 ps lower, and the tree missed its floor of 0 ps.
+
+Slew phase of the Vt ECO
+------------------------
+
+The same commit adds a fifth phase to the Vt ECO: a driver whose extracted output slew is over 304 ps goes a Vt
+faster (``doc/flow.rst``). Run by the fill step on the routed database of "Six passes, extracted", at four threads
+in the trial's checkout, it logged::
+
+    [INFO FLW-0994] Vt ECO: 2 driver pins over 304 ps, 2 cells a Vt faster, 0 driver pins over it after
+    [INFO FLW-0970] Vt ECO after: setup WNS 34.1 ps, TNS 0.0 ps, hold WNS 1.4 ps
+
+The two swaps are ``place8826`` (``BUFx2`` LVT to SLVT), the pin that sign-off found 4.1 ps over, and one
+inverter. Setup and hold are unchanged from the ECO without the phase. Sign-off was not run on that database.
+
+The phase's first form also counted load pins. In that session 148 load pins and ports stood over 304 ps, although
+sign-off had found only ``place8826/Y``. An STA session on sign-off's own parasitics of the same build (the
+committed SDC, SS) read 646 ps at ``u_slice_0/rd_addr[0]``, 689 ps at ``u_slice_3/wr_addr[8]`` and 788 ps at
+``scan_out[44]``, while ``report_check_types -max_slew`` listed only ``place8826/Y``. Neither the slice's views
+nor the SDC give a slice input pin or a top output port a slew limit, so repair and sign-off both pass over them.
+The first two are spine nets from one buffer to three and four slices, of 58.7 and 61.3 fF.

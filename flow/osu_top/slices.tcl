@@ -31,35 +31,12 @@ set row_width [expr {4 * $slice_width + 3 * $channel}]
 set west [expr {($die_width - $row_width) / 2}]
 set edge [expr {round($::env(TOP_EDGE_UM) / $row_height) * $row_height}]
 set north [expr {$die_height - $edge - $slice_height}]
-
-# SPINE EDGE TRACK PHASE
-# A crossing that leaves M7 beside a top grid stripe must take its via to M6
-# in the 72 nm gap between the slice's pin edge and the stripe's end. At the
-# north row's edge the first legal M6 track lies in that gap. At the south
-# row's edge, on the same row grid, it lay beyond the stripe ends, and 105
-# routing violations stayed there (runs/top_m7_crossings.rst). The south row
-# therefore stands lower by what gives its pin edge the north edge's distance
-# to the nearest M6 track outside it.
-set tracks [[$block findTrackGrid [[$block getTech] findLayer M6]] getGridY]
-set north_edge [expr {round($north * $dbu)}]
-set south_edge [expr {round(($edge + $slice_height) * $dbu)}]
-set below 0
-set above 0
-foreach y $tracks {
-    if {$y <= $north_edge} { set below $y }
-    if {$y >= $south_edge && !$above} { set above $y }
-}
-set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-set lower [expr {(($north_edge - $below) - ($above - $south_edge)) % $pitch}]
-set south [expr {$edge - double($lower) / $dbu}]
-utl::info FLW 992 "slices: nearest M6 track [expr {$north_edge - $below}] nm outside the north row's edge,\
-    south row lowered $lower nm to match"
 foreach name $slices {
     set index [lsearch -exact $slices $name]
     set column [expr {$index % 4}]
     set x [expr {$west + $column * ($slice_width + $channel)}]
     if {$index < 4} {
-        place_macro -macro_name $name -location [list $x $south] -orientation R0
+        place_macro -macro_name $name -location [list $x $edge] -orientation R0
     } else {
         place_macro -macro_name $name -location [list $x $north] -orientation MX
     }
