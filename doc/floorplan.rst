@@ -184,14 +184,14 @@ obstruction leaves along its edges, and the ports missed setup by 250 ps at glob
 (198 of 230 mm of their guides), and the repair at global route sees them there. The top grid's M7 straps in the
 spine and the edge strips end within 72 nm of the slice rows. A wide strap keeps 72 nm from every wire along it,
 so the track beside it is closed in the spine and open over the slice, and a crossing on that track cannot leave
-M7 at the row's edge. ``grt_setup.tcl`` carries each such strap end 0.3 um over the slice as an M7 obstruction of
-its width, so that those tracks are closed over the slice as well. Routed so, the north row's edge is clean, but
-the south row's is not (``runs/top_m7_crossings.rst``). The top's M6 tracks (64 nm pitch) stand 36 nm clear of
-the north row's edge and 84 nm clear of the south row's, yet a trial with the south row 16 nm lower, on the north
-edge's phase, left as many violations there, so the phase is not the cause. The violations lie on the tracks in
-line with the top grid's ``VDD`` stripes, which run the spine's whole height and end 72 nm from both rows: a
-crossing over the slice on such a track meets the carried stripe end and drops to M6 inside the slice. Why only
-the south row's edge is affected is not known. The rows stay on the row grid.
+M7 at the row's edge. ``grt_setup.tcl`` first carried each such strap end 0.3 um over the slice as an M7
+obstruction of its width. Routed so, the north row's edge was clean, but 105 violations stayed at the south row's
+(``runs/top_m7_crossings.rst``), all on the tracks in line with the top grid's ``VDD`` straps, which run the
+spine's whole height and end 72 nm from both rows. A crossing over the slice on such a track met the carried end
+and dropped to M6 inside the slice. A trial with the south row 16 nm lower, on the north edge's M6 track phase,
+left as many. The obstruction now covers the slice's whole height (``TOP_STRIPE_END_UM`` = 126.63), which takes
+7% of the global router's M7 capacity, and the router left 4 violations after six passes, none at a slice
+edge. The rows stay on the row grid.
 
 With the port buffers in the spine, each port pin drove its whole crossing, and each output buffer drove the pin
 across it. The routed top of the second pass had 935 slew violations at sign-off, nearly all on those nets (worst

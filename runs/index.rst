@@ -601,3 +601,19 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      -
      - 2 drivers over 304 ps taken a Vt faster (place8826 to SLVT), none left; not signed off
+   * - M7 stripe tracks closed over the whole slice row, from the committed top's tree, 15 threads (``runs/top_m7_crossings.rst``)
+     - global route
+     - +11.7
+     - 0
+     - +5.0
+     - 0
+     -
+     - M7 capacity -7.0%; insertion 500.2 to 582.1 ps, skew 81.9 ps over both levels; no slew pin over the limit
+   * - the same, detailed route stopped after six passes (``runs/top_m7_crossings.rst``)
+     - detailed route
+     -
+     -
+     -
+     -
+     - 4
+     - 17,663 after the first pass, 4 after the sixth, M2 and M3 in the spine, none at a slice row (108 with the ends carried 0.3 um)

@@ -442,3 +442,51 @@ committed SDC, SS) read 646 ps at ``u_slice_0/rd_addr[0]``, 689 ps at ``u_slice_
 ``scan_out[44]``, while ``report_check_types -max_slew`` listed only ``place8826/Y``. Neither the slice's views
 nor the SDC give a slice input pin or a top output port a slew limit, so repair and sign-off both pass over them.
 The first two are spine nets from one buffer to three and four slices, of 58.7 and 61.3 fF.
+
+Stripe tracks closed over the whole slice row
+---------------------------------------------
+
+The violations of the two routes above lie on the tracks in line with the ``VDD`` stripes, so the trial closed
+those tracks over the whole slice row instead of 0.3 um: ``TOP_STRIPE_END_UM=126.63``, the slice's height, on
+the make command line. It started from the tree of "Detailed routing with the stripe ends carried" (committed
+floorplan, the SLVT recovery's slice views), in that trial's checkout, at 15 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - global route
+     - carried 0.3 um
+     - whole row
+     - change
+   * - M7 capacity (global router)
+     - 3,459,212
+     - 3,216,488
+     - -7.0%
+   * - overflow
+     - 0
+     - 0
+     -
+   * - setup at SS, hold at FF
+     - +12.1 ps, +6.2 ps
+     - +11.7 ps, +5.0 ps
+     -
+   * - insertion, skew over both levels at SS
+     - 500.2 to 583.0 ps, 82.9 ps
+     - 500.2 to 582.1 ps, 81.9 ps
+     -
+
+Repair at global route found 189 slew violations (174 before) and left no slew pin over the limit on the
+estimate. Detailed routing, stopped after six passes (``DETAILED_ROUTE_END_ITERATION=5``), counted::
+
+    17663 1969 1203 20 4 4
+
+against 17660 2260 1528 150 113 108 before. The four left are M2 and M3 spacing misses to ``VSS`` in the spine
+(y = 195 to 222 um), none at a slice row::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net11391
+        bbox = (237.9240, 221.4170) - (237.9420, 221.4310) on Layer M3
+
+The setting is committed. This route was not run to more passes, and its finish step and sign-off had not
+completed when this was written, so ``drc`` and ``lvs`` were not run on it.

@@ -138,8 +138,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # channels would need about 2,100 of their 2,460 vertical tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_setup.tcl
 export TOP_CROSSING_RULE_UM = 100
-# M7 stripe ends carried over the slice rows (grt_setup.tcl)
-export TOP_STRIPE_END_UM = 0.3
+# M7 stripe tracks closed over the slice rows (grt_setup.tcl), here the
+# slice's whole height
+export TOP_STRIPE_END_UM = 126.63
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_done.tcl
 # Vt ECO on the routed top, in the fill step ahead of the final report
 # (flow/common/eco_vt.tcl), as on the slice.

@@ -32,8 +32,11 @@ puts "grt: M2 and M3 closed over $closed slice fringes"
 # track beside a stripe would have to leave M7 within that gap, since the
 # stripe's width keeps 72 nm of spacing all along it. Detailed routing left
 # 38 such misses after 35 passes (runs/top_m7_crossings.rst). Each stripe
-# end is carried TOP_STRIPE_END_UM over the slice as an obstruction of the
-# stripe's own width, so that no crossing takes those tracks.
+# end is carried TOP_STRIPE_END_UM over the slice, at most the slice's
+# height, as an obstruction of the stripe's own width, so that no crossing
+# takes those tracks. Carried 0.3 um, 105 misses stayed at the south row's
+# edge, where crossings in line with the stripes dropped to M6 inside the
+# slice. Closed over the whole row, 4 were left after six passes, none there.
 set reach [expr {round($::env(TOP_STRIPE_END_UM) * $dbu)}]
 set near [expr {round(0.2 * $dbu)}]
 set m7 [$tech findLayer M7]
@@ -49,11 +52,13 @@ foreach net_name {VDD VSS} {
             foreach box $slice_boxes {
                 if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
                 if {[$wire yMin] >= [$box yMax] && [$wire yMin] - [$box yMax] <= $near} {
-                    odb::dbObstruction_create $block $m7 [$wire xMin] [expr {[$box yMax] - $reach}] [$wire xMax] [$wire yMin]
+                    odb::dbObstruction_create $block $m7 [$wire xMin] [expr {max([$box yMin], [$box yMax] - $reach)}] \
+                        [$wire xMax] [$wire yMin]
                     incr carried
                 }
                 if {[$wire yMax] <= [$box yMin] && [$box yMin] - [$wire yMax] <= $near} {
-                    odb::dbObstruction_create $block $m7 [$wire xMin] [$wire yMax] [$wire xMax] [expr {[$box yMin] + $reach}]
+                    odb::dbObstruction_create $block $m7 [$wire xMin] [$wire yMax] [$wire xMax] \
+                        [expr {min([$box yMax], [$box yMin] + $reach)}]
                     incr carried
                 }
             }
