@@ -617,3 +617,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      - 4
      - 17,663 after the first pass, 4 after the sixth, M2 and M3 in the spine, none at a slice row (108 with the ends carried 0.3 um)
+   * - the same, finished and extracted (``runs/top_m7_crossings.rst``)
+     - routed, extracted
+     - +43.4
+     - 0
+     - +2.0
+     - 0
+     - 4
+     - sign-off's slack, clocks and electrical met (no slew pin over the limit); drc, lvs, flat timing and the clock check not run

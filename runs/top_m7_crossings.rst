@@ -488,5 +488,18 @@ against 17660 2260 1528 150 113 108 before. The four left are M2 and M3 spacing 
         srcs: net:VSS net:net11391
         bbox = (237.9240, 221.4170) - (237.9420, 221.4310) on Layer M3
 
-The setting is committed. This route was not run to more passes, and its finish step and sign-off had not
-completed when this was written, so ``drc`` and ``lvs`` were not run on it.
+The setting is committed. The route was then finished by the flow at eight threads. The Vt ECO read +34.6 ps of
+setup at SS and -5.4 ps of hold at FF, took two drivers a Vt faster for slew (none left over 304 ps) and ended at
+hold +2.0 ps, SLVT 3.8%. ``signoff run signoff/osu_top.toml --only slack,electrical,clocks``, from the trial's
+checkout, whose pending list still held the rows that the main list has dropped::
+
+    FAIL  electrical   13 of 14 items passed, 118 s
+            fail pending/*: nothing fails under the pending row osu_top:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 118 s
+            fail pending/*: nothing fails under the pending row osu_top:slack: remove the row
+    FAIL  clocks       16 of 17 items passed, 639 s
+            fail pending/*: nothing fails under the pending row osu_top:clocks: remove the row
+    figures: period_ns=0.9375 setup_slack_ns=0.043369 hold_slack_ns=0.001979
+
+Slack, clocks and electrical therefore pass, and the ``osu_top:electrical`` row is removed. The route was not run
+past six passes, and ``drc``, ``lvs``, flat timing and the clock check over both levels were not run on it.

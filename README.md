@@ -35,7 +35,9 @@ and hold (+6.2 ps at FF) at global route, and its north row's edge routed clean,
 105 violations at the south row's edge, on the tracks in line with the top grid's `VDD` stripes, and was stopped.
 A trial with the south row lowered 16 nm onto the north edge's M6 track phase stalled at 110 at the same edge, so
 the row went back to the row grid. With those tracks closed over the whole slice row, detailed routing left 4 violations after six
-passes, none at a slice row, and the flow now does so; that route was not finished or signed off. Routed again with the router stopped after six passes (108 violations left), then extracted, that top
+passes, none at a slice row, and the flow now does so. Finished and extracted, that top passed sign-off's
+`slack`, `clocks` and `electrical` checks (setup +43.4 ps at SS, hold +2.0 ps at FF, no slew pin over the limit);
+`drc` and `lvs` were not run on it. Routed again with the router stopped after six passes (108 violations left), then extracted, that top
 passed sign-off's `slack` and `clocks` checks (setup +42.2 ps at SS, hold +1.4 ps at FF) and left one slew pin,
 4.1 ps over the limit; flat timing and the clock check over both levels passed (`runs/top_m7_crossings.rst`,
 picture `runs/top_m7_route.png`). The Vt ECO now takes a driver over 304 ps of extracted slew a Vt faster, which
@@ -57,7 +59,7 @@ run that made the figure.
 | target | result | run |
 | --- | --- | --- |
 | main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO; +3.4 ps and +7.9 ps in the clean build of commit c2e2d6a | `runs/release_1_0.rst` (commit 977bc0f), `runs/make_signoff.rst` |
-| main clock, top | missed at the release: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF. With the port register pair after the release: -107.8 ps at SS (17 endpoints), hold -1.1 ps (sign-off's slack check only). The committed top routed from synthesis, route stopped after six passes with 108 DRC violations: sign-off setup +42.2 ps at SS, hold +1.4 ps at FF; flat timing setup +3.2 ps at SS, hold +1.4 ps at FF | `runs/release_1_0.rst` (commit 977bc0f); `runs/top_st_port_pair.rst` (commit b1f9f67); `runs/top_m7_crossings.rst` (commit cb58334) |
+| main clock, top | missed at the release: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF. With the port register pair after the release: -107.8 ps at SS (17 endpoints), hold -1.1 ps (sign-off's slack check only). The committed top routed from synthesis, route stopped after six passes with 108 DRC violations: sign-off setup +42.2 ps at SS, hold +1.4 ps at FF; flat timing setup +3.2 ps at SS, hold +1.4 ps at FF. With the stripe tracks closed over the whole slice row (4 DRC violations after six passes): sign-off setup +43.4 ps at SS, hold +2.0 ps at FF | `runs/release_1_0.rst` (commit 977bc0f); `runs/top_st_port_pair.rst` (commit b1f9f67); `runs/top_m7_crossings.rst` (commits cb58334, 0c432c3) |
 | throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, sign-off's bench in `runs/release_1_0.rst` |
 | flit latency at most 28 cycles | 26 cycles at the release; 27 with the edge registers | bench `test=latency`, as above; `signoff run --only bench` at commit 77eeac2, recorded in `runs/signoff.csv` by `signoff run --only bench --record` (commit c2e2d6a) |
 | SLVT at most 28% of cells | slice 27.29%; top 6.74% | `make vt-check-slice`, `make vt-check-top` in `runs/release_1_0.rst` |
@@ -133,7 +135,6 @@ models.
 
 The rows of `signoff/pending`, each with its figure:
 
-- `osu_top:electrical`: 217 pins over the 320 ps slew limit at SS, worst wire21246/A at 461 ps, on port nets across the slice rows (runs/release_1_0.rst); 190 pins, worst 426 ps, with the state-out port register pair (runs/top_st_port_pair.rst); 229 pins, worst 477 ps at output1616/A, with the gradient edge registers (runs/top_edge_registers.rst); 178 pins, worst 459 ps at output1709/A, with the strip clock taps (runs/top_strip_taps.rst); the global router gave the slices no M7 track, so the crossings ran through the channels: read as core cells from the first global route, the slices leave M7 to them, the repair at global route finds 171 slew violations instead of 1,161 and none is left on the estimate; its detailed route stalled at 39 violations where crossings leave M7 beside the top grid's stripe ends and was stopped without a database (runs/top_m7_crossings.rst); a repair ECO on the strip tap trial's routed top stopped twice in detailed routing on pins without access points (runs/top_slew_eco.rst); with the stripe ends carried, the committed top's detailed route stalled at 105 violations, all at the south row's north edge, where the first legal M6 track outside the slice lies beyond the stripes' ends, and was stopped without a database (runs/top_m7_crossings.rst); the committed top routed from synthesis, its route stopped after six passes: 1 pin over, place8826/Y at 324.1 ps (runs/top_m7_crossings.rst); on that routed database the Vt ECO's slew phase takes place8826 to SLVT and leaves no driver over 304 ps, not yet signed off (runs/top_m7_crossings.rst)
 - `osu_top:drc`: the committed top's detailed route stalls at 105 violations, all at the south row's north edge on the tracks in line with the top grid's VDD stripes, where crossings over the slice meet the carried stripe ends and drop to M6 inside the slice; stopped after six passes it leaves 108; with the south row lowered 16 nm onto the north edge's M6 track phase it stalled at 110 at the same edge; sign-off's drc was not run on those builds (runs/top_m7_crossings.rst); with the stripe tracks closed over the whole slice row, 4 violations after six passes, M2 and M3 in the spine, none at a slice row; that route was not finished or signed off
 - `rc-fit`: slice with the fitted RC: 96.3% of 1,915 nets within 10%, WNS 27.1 ps apart (88.3% and 5.4 ps with the flow's RC); top on the platform's figures: 63.0% of 10,676 nets within 10%, WNS 66.9 ps apart (runs/release_1_0.rst); port wires across the slice rows have coupling that no per-layer figure follows (doc/timing_checks.rst); slice fits on nets over 20 um and over 3 um bring 96.5% and 91.3% of the nets over 20 um within 10% but put the estimated WNS 28.3 and 15.1 ps from extraction, since each fit raises M2's capacitance over the short nets of the worst paths (runs/rc_fit_sample.rst); top with fitted figures 73.0% of 8,629 nets within 10% (57.6% with the platform's), WNS 15.8 ps apart (runs/top_m7_crossings.rst)
 - `margin-check`: slice tree -9.7 and global route -3.4 ps against 0; top placement -5.1, tree -82.0 and global route -84.2 ps against 105, 30 and 25 (runs/release_1_0.rst); +61.5, -14.9 and -106.7 ps at the top with the state-out port register pair (runs/top_st_port_pair.rst); +74.0, -21.6 and -33.4 ps at the top with the gradient edge registers (runs/top_edge_registers.rst); +74.0, -21.6 and -11.7 ps at the top with the strip clock taps (runs/top_strip_taps.rst); slice tree +0.2 and global route -2.6 ps against 0 with the parasitics restored after the SLVT recovery (runs/slice_vt_recovery.rst); top +74.4, +14.2 and +12.1 ps with the stripe ends carried (runs/top_m7_crossings.rst); measured to sign-off after the Vt ECO, the slice's floors are 8, 0 and 0 ps and its build of runs/slice_vt_recovery.rst misses only global route, by 2.6 ps (doc/flow.rst); measured to sign-off, the top's floors are 33, 0 and 0 ps, which its routed build of runs/top_m7_crossings.rst meets (+74.4, +14.2, +12.1 ps); top +65.9, -14.5 and +11.3 ps with the south row lowered 16 nm (runs/top_m7_crossings.rst)
