@@ -142,6 +142,11 @@ export TOP_CROSSING_RULE_UM = 100
 # slice's whole height
 export TOP_STRIPE_END_UM = 126.63
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_done.tcl
+# The router stops after sixteen passes. With the stripe tracks closed it
+# reached 4 violations in the spine by the fifth pass and kept them in the
+# sixth (runs/top_m7_crossings.rst), and each later pass costs 2 to 3
+# minutes, so the default 64 passes could add two hours without a gain.
+export DETAILED_ROUTE_END_ITERATION = 15
 # Vt ECO on the routed top, in the fill step ahead of the final report
 # (flow/common/eco_vt.tcl), as on the slice.
 export POST_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/common/eco_vt_apply.tcl
