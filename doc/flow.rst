@@ -22,8 +22,9 @@ used unchanged. Every name or pattern in the lists must match a cell of the kit,
    * - Vt flavours
      - ``ASAP7_USE_VT = LVT RVT SLVT``. LVT comes first, so flops and ties are LVT.
    * - no scan twin
-     - ``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``, ``DHLx*``, ``DLLx*`` are added to the don't-use list. Only
-       ``DFFHQN`` and ``DFFLQN`` have a scan flop (SDFH, SDFL), and no scan flop has an asynchronous set or reset.
+     - ``DFFHQx4``, ``DFFLQx4``, ``DHLx*``, ``DLLx*`` are added to the don't-use list. Only ``DFFHQN`` and
+       ``DFFLQN`` have a scan flop (SDFH, SDFL). ``DFFASRHQNx1`` stays usable for the reset synchronizers, the only
+       flops with an asynchronous clear, which stay out of the chains.
    * - SLVT split
      - SLVT flops, clock gates, clock inverters and delay cells are don't-use. SLVT serves logic and repair buffers.
    * - SLVT cap
@@ -308,8 +309,10 @@ Constraints
 ``flow/osu_slice/func.sdc`` and ``flow/osu_slice/shift.sdc`` are in ps and fF. Both give ``clk`` with 28 ps of setup
 and 8 ps of hold uncertainty and a 5% derate on cells and nets, early and late. The SRAM's Liberty has a typical
 corner only, so its arcs take 10%. The flow reads ``func.sdc`` with ``scan_en`` free, so that placement and repair
-see the shift paths at the functional period. Sign-off's ``func`` mode holds ``scan_en`` at 0 and ``shift`` holds it
-at 1, with every clock at 10 ns. There are no other exceptions.
+see the shift paths at the functional period. Sign-off's ``func`` mode holds ``scan_en`` at 0. ``shift`` runs every
+clock at 10 ns and holds the scan flops' ``SE`` pins at 1, not ``scan_en``, because OpenSTA passes no clock edge
+through a clock gate whose ``SE`` is held. ``scan_en`` is then timed into the gates against its 5 ns port budget,
+and reading ``shift.sdc`` fails if any register is left without a clock edge. There are no other exceptions.
 
 Stage margins
 -------------

@@ -415,9 +415,9 @@ Limits of the views:
 - On the top's ``clk`` pin, ``min_clock_tree_path`` is the slices' clock pins (269.4 ps rising at SS, without
   derate) and ``max_clock_tree_path`` the top's latest register (561.6 ps falling), since ``write_timing_model``
   leaves out the slices' own tree. The latest arrival over both levels is in the Clocks table above.
-- In shift, OpenSTA passes no clock edge through a gate whose ``SE`` is held at 1. The shift sessions therefore
-  hold the scan flops' ``SE`` pins instead of ``scan_en`` and leave the gates free, and every session fails if any
-  register is left without a clock edge. On the test build every timing report gave sign-off's slack to 0.1 ps.
+- In shift, OpenSTA passes no clock edge through a gate whose ``SE`` is held at 1. The shift SDCs therefore hold
+  the scan flops' ``SE`` pins (at the top also the slices' ``scan_en`` pins) instead of ``scan_en`` and leave the
+  gates free, and reading them fails if any register is left without a clock edge.
 - An empty ``*_electrical.rpt`` means no slew, capacitance or fanout violation.
 
 On the build of ``runs/make_signoff.rst`` the target took 3.2 to 3.5 minutes in three runs, at three sessions of one
@@ -430,7 +430,7 @@ These figures rest on the SRAM's typical-only view (``fakeram_256x64`` has one t
 each way at every corner) and are estimates:
 
 - every slice path into or out of a bank, at SS and FF, and the slice's minimum period at the bank clock
-- the slices' power and the banks' 12.5 mW in each, and so the block's power and both levels' IR drop
+- the slices' power with 2.0 mW for each bank (8 mW a slice), and so the block's power and both levels' IR drop
 - the latest clock sinks, which are the bank clock pins
 
 These were not checked:

@@ -16,8 +16,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # SCAN ENABLE
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+# Shift holds SE of every scan flop at 1, so that each takes SI. The case is
+# put on the flops' pins and not on scan_en, because OpenSTA passes no clock
+# edge through a clock gate whose SE is held, and the gated registers would
+# go untimed. scan_en stays free and is timed into the gates' SE pins
+# against its port budget below.
+set_case_analysis 1 $scan_enables
 
 # PORT DRIVERS AND LOADS
 set inputs [all_inputs -no_clocks]
@@ -33,3 +38,14 @@ set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# CLOCKED REGISTERS
+# A register without a clock edge would drop out of the shift checks and of
+# the mean arrival that the port budgets count from, so reading stops on one.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {!([get_property $pin arrival_max_rise] > -1e30)} { incr unclocked }
+}
+if {$unclocked} {
+    error "shift: $unclocked registers have no clock edge"
+}

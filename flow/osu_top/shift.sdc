@@ -13,8 +13,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SCAN ENABLE
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+lappend scan_enables {*}[get_pins -of_objects [get_cells -filter "ref_name == osu_slice"] -filter "name == scan_en"]
+# Shift holds SE of every scan flop and the slices' scan_en pins at 1, so
+# that each flop takes SI. The case is put on those pins and not on scan_en,
+# because OpenSTA passes no clock edge through a clock gate whose SE is held,
+# and the gated registers would go untimed. scan_en stays free and is timed
+# into the gates' SE pins against its port budget below.
+set_case_analysis 1 $scan_enables
 
 # PORT DRIVERS AND LOADS
 set inputs [all_inputs -no_clocks]
@@ -65,3 +71,14 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# CLOCKED REGISTERS
+# A register without a clock edge would drop out of the shift checks and of
+# the mean arrival that the port budgets count from, so reading stops on one.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {!([get_property $pin arrival_max_rise] > -1e30)} { incr unclocked }
+}
+if {$unclocked} {
+    error "shift: $unclocked registers have no clock edge"
+}
