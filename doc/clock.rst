@@ -124,8 +124,9 @@ from a spread of 104.6 ps to 28.9 ps at SS (76.6 to 30.6 ps at FF), and the 1,22
 percentile and balanced the groups by their means.
 
 Setup and hold are repaired after this, on the SDC read again with the tree's mean arrival (``post_cts.tcl``). The
-repair keeps the tree's setup margin (``doc/flow.rst``) and 5 ps of hold slack, and may add buffers up to 40% of the cells, because the scan
-chains are stitched by place and cross from one clock group to another about every few registers.
+repair keeps the tree's setup margin (``doc/flow.rst``) and 10 ps of hold slack (``HOLD_SLACK_MARGIN``), and may
+add buffers up to 40% of the cells, because the scan chains are stitched by place and cross from one clock group to
+another about every few registers.
 
 Clock budget over both levels
 -----------------------------

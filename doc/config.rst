@@ -49,7 +49,7 @@ Ports
      - out
      - 32
      - ``pclk``
-     - read data, 0 outside a read of a listed address
+     - read data in the access phase of a read, 0 there for an address not listed
    * - ``apb_pready``
      - out
      - 1
@@ -60,7 +60,7 @@ Ports
      - out
      - 1
      - ``pclk``
-     - error response
+     - error response in the access phase
    * - ``clk``
      - in
      - 1
@@ -305,14 +305,26 @@ reason that ``doc/interface.rst`` ignores those bits.
 Timing constraints
 ~~~~~~~~~~~~~~~~~~
 
-``clk`` and ``pclk`` are asynchronous. The crossing paths are bounded rather than cut:
+``clk`` and ``pclk`` are asynchronous. Every path between them, in either direction, is bounded rather than cut:
+``set_max_delay 937.5 -ignore_clock_latency`` (one ``clk`` period) with ``set_false_path -hold``, in both modes. The
+bound covers each first synchronizer stage and the qualified data. The step registers are stable for at least three
+``clk`` periods before ``const_q``, ``first_q`` and ``num_q`` load them, and the held error count for at least two
+``pclk`` periods before ``ERRORS`` loads it.
 
-- Into each first synchronizer stage, ``set_max_delay -datapath_only`` of one period of the receiving clock.
-- Step registers into ``const_q``, ``first_q`` and ``num_q``: ``set_max_delay -datapath_only 2.8`` ns. The data is
-  stable for at least three ``clk`` periods before it is loaded, and in a ``presetn`` the registers clear one
-  ``pclk`` period after the request falls.
-- ``u_cdc_done.errors`` into ``ERRORS``: ``set_max_delay -datapath_only 10`` ns. The count is stable for at least two
-  ``pclk`` periods before ``ERRORS`` loads it.
+The handshakes rest on three relations between the ``pclk`` period ``Tp`` and the ``clk`` period ``Tc``. Each
+crossing takes at most ``Tc`` of wire and logic and two edges of its synchronizer, so a level is seen at most
+``3*Tc`` (``3*Tp`` into ``pclk``) after it changes.
+
+- ``presetn`` clears the step registers one ``pclk`` period after ``req_q`` falls. A take that saw the request just
+  before it fell copies them at most ``4*Tc`` after the fall (three to see it low, one from ``take_q`` to the copy),
+  so ``Tp > 4*Tc``.
+- A ``START`` request rises at least ``Tp`` after ``seen_q`` falls, and must come later than the fall of ``seen_q``
+  is seen in ``clk``, which needs ``Tp > 3*Tc``.
+- The done round trip, ``6*Tp + 6*Tc`` at most, must end before the next ``step_done``, at least 128 cycles later,
+  so ``Tp <= 20*Tc``.
+
+The crossings are therefore specified for ``4*Tc < Tp <= 20*Tc``, that is 3.75 ns to 18.75 ns at ``Tc`` = 0.9375
+ns. At the 10 ns of ``pclk`` the margins are 6.25 ns and 54 ns.
 
 Resets
 ------

@@ -8,7 +8,9 @@ fully enough to verify the block from. The arithmetic of one element is defined 
 (section Arithmetic); here it is only named ``update``.
 
 Clocks are ``clk`` (0.9375 ns) for everything but the register file and ``pclk`` (10 ns, asynchronous to ``clk``)
-for the APB register file. A cycle below is a ``clk`` cycle unless it says otherwise.
+for the APB register file. The crossings between them are specified for a ``pclk`` period of more than 4 and at most
+20 ``clk`` periods (derived in the note on step configuration and clock crossings, section Timing constraints). A
+cycle below is a ``clk`` cycle unless it says otherwise.
 
 Terms
 -----
@@ -102,7 +104,7 @@ port accepts or offers a transfer while the logic behind it is in reset, from th
    * - ``st_in_valid``
      - in
      - 1
-     - valid of the state-in stream
+     - valid of the state-in stream; may rise and fall in any cycle
    * - ``st_in_ready``
      - out
      - 1
@@ -201,8 +203,9 @@ costs one. The block holds a 16-entry flit buffer, in order.
   returns one credit for each flit that leaves the buffer, whether dispatched or dropped, and ``grad_credit`` is
   high for at most one cycle for each credit.
 - Sender rule. A flit of chunk ``k`` must not be sent before every flit of every chunk up to ``k-8`` of the step has
-  been sent. Within that rule flits may come in any order. Every flit of a step is sent before any flit of the next
-  step, so a flit of the next step reaches the head of the buffer only after the running step's last dispatch.
+  been sent. Within that rule flits may come in any order. A flit is sent once per step. Every flit of a step is sent
+  before any flit of the next step, so a flit of the next step reaches the head of the buffer only after the running
+  step's last dispatch. A copy sent after the last flit of its step is taken as a flit of the next step.
 - Head of the buffer. While no step is running, flits are held in the buffer, unchecked and not credited. Once a
   step runs, the flit at the head with chunk ``k`` is treated as follows.
 
@@ -220,7 +223,7 @@ costs one. The block holds a 16-entry flit buffer, in order.
        - waits at the head until the window reaches ``k``
      * - ``k < B``, ``k >= B+16``, ``k < FIRST`` or ``k >= FIRST+NUM``
        - error: dropped and credited, counted in ``ERRORS``
-     * - a second flit for one offset in one step
+     * - a second flit for one offset in one step, at the head before the step's last dispatch
        - error: dropped and credited, counted in ``ERRORS``
 
   A flit that is dropped does not count as the first flit for its offset, so a later legal flit for that offset is
@@ -230,9 +233,8 @@ costs one. The block holds a 16-entry flit buffer, in order.
 - Dispatch. A dispatched flit leaves the buffer in two cycles (elements 0 to 7, then 8 to 15). One flit leaves
   every two cycles at most, and only while the egress advances (see Back-pressure).
 - Overflow. A flit offered while the buffer is full breaks the credit rule. It is dropped, not credited, and counted
-  in ``ERRORS``. The buffer is judged full by the state after the second edge from the one that samples the flit,
-  when the flit reaches the buffer. A flit offered while 16 are held is therefore taken and credited like any
-  other if the head leaves by then.
+  in ``ERRORS``. The buffer is judged full by the state after the first edge from the one that samples the flit. A
+  flit offered while 16 are held is therefore taken and credited like any other if the head leaves at that edge.
 - A flit offered while ``grad_active`` is low is ignored and not counted.
 
 All-gather link
@@ -266,13 +268,17 @@ Latency and throughput
 ----------------------
 
 With state resident, empty buffers and credits available, a flit whose ``grad_valid`` is sampled at edge ``t``
-appears on ``ag_valid`` at edge ``t+L`` with ``L`` at most 28 (27 in this design). With the state stream ahead of
-the gradients and all outputs ready, the block takes one flit every two cycles and updates eight elements per cycle.
+appears on ``ag_valid`` at edge ``t+L`` with ``L`` at most 28 (27 in this design).
 
-The 16 credits cover a credit loop of 32 cycles at that rate. The block's share of the loop is 7 cycles, from a
-credit sampled at the pins to the credit that the same flit returns when it is dispatched without waiting. Full rate
-therefore needs the link's part, from ``grad_credit`` at the pin to the flit at the pin, to stay within 25 cycles
-(review finding E7).
+At steady state the block takes one flit every two cycles and updates eight elements per cycle, while
+``st_in_valid`` and ``st_out_ready`` stay high and all-gather credits are available. Full rate also needs the sender
+to keep within four chunks (a flit of chunk ``k`` only after every flit of chunk ``k-4`` has been sent). At the
+sender rule's full span of eight chunks the rate falls to about two thirds. The state of chunk ``k`` can enter only
+after chunk ``k-8`` retires and then takes 128 cycles, so with more chunks open its flits reach the head first and
+block the flits behind them. No data is lost and nothing hangs.
+
+The 16 credits cover a credit loop of 32 cycles at that rate. Full rate needs each flit to be sampled at most 26
+edges after the edge that samples the credit it answers (review finding E7).
 
 Registers
 ---------
@@ -358,7 +364,7 @@ All RW registers reset to 0 on ``presetn``. Unused bits read 0.
 ``STATUS`` bits:
 
 - ``BUSY`` is high while a step runs in the ``clk`` domain (synchronized to ``pclk``, so it lags by up to three
-  ``pclk`` cycles).
+  ``pclk`` cycles). Before ``clk`` has run in reset, ``BUSY`` is unknown.
 - ``PENDING`` is high from a ``START`` write until the ``clk`` domain has taken the start or it is cancelled.
 - ``DONE`` is set when a step completes, and cleared by writing 1.
 - ``CLK_RESET`` is high while the ``clk`` domain is in reset, or out of reset but not yet ready to take a start.
@@ -381,12 +387,13 @@ Step control
 Resets
 ------
 
-``rst_n`` alone clears the ``clk`` domain: the flit buffer, the window, the pipelines and the egress. A running step
-is abandoned. ``grad_active``, ``ag_active`` and ``st_active`` fall at once, and every handshake output is low from
-the first cycle. In the ``pclk`` domain a pending start is cancelled (``PENDING`` cleared, ``CANCELLED`` set) and
-``CLK_RESET`` is high until the ``clk`` domain is ready again. Register values are kept. The ``clk`` domain takes no
-start until the ``pclk`` domain has seen the reset and cleared its request, whatever the length of the ``rst_n``
-pulse, so a reset never repeats or makes up a start.
+A pulse of either reset, of any length, is a full reset. ``rst_n`` alone clears the ``clk`` domain: the flit buffer,
+the window, the pipelines and the egress. A running step is abandoned. ``grad_active``, ``ag_active`` and
+``st_active`` fall at once, and every handshake output is low from the first cycle. In the ``pclk`` domain a pending
+start is cancelled (``PENDING`` cleared, ``CANCELLED`` set) and ``CLK_RESET`` is high until the ``clk`` domain is
+ready again. Register values are kept. The ``clk`` domain takes no start until the ``pclk`` domain has seen the
+reset and cleared its request, whatever the length of the ``rst_n`` pulse, so a reset never repeats or makes up a
+start.
 
 ``presetn`` alone clears the registers to 0 and leaves traffic running. A start that is pending when ``presetn``
 falls is withdrawn (``PENDING`` and ``CANCELLED`` read 0 after the reset), unless the ``clk`` domain is already
@@ -423,7 +430,7 @@ Where requests meet
      - the read takes the buffered state. Results are those of ``update`` on the beat's state.
    * - a flit of chunks ``B+8`` to ``B+15``
      - waits at the head of the buffer until the window reaches it; flits behind it wait too
-   * - a duplicate, stale (``k < B``) or far (``k >= B+16``) flit
+   * - a duplicate before the step's last dispatch, a stale (``k < B``) or a far (``k >= B+16``) flit
      - dropped and credited, counted in ``ERRORS``, no output
    * - ``st_out_ready`` low or no all-gather credit while a flit is dispatched
      - the flit's second half and all results in flight are kept, dispatch stops, order is kept

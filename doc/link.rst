@@ -107,7 +107,9 @@ found this case (see below).
 
 A consequence is that a duplicate sent after the last flit of its step is checked against the next step. If the
 next step covers its offset, it is dispatched there in place of the real flit, which is then dropped as the
-duplicate. The sender rule forbids such a late duplicate, so we accept this.
+duplicate. A flit carries only its offset, so no design can tell such a copy from an early flit of the next step,
+which must be held. The sender rule therefore sends a flit once per step, and the interface takes a late copy as a
+flit of the next step.
 
 Window and state-in
 -------------------

@@ -60,7 +60,7 @@ run that made the figure.
 | --- | --- | --- |
 | main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO; +3.4 ps and +7.9 ps in the clean build of commit c2e2d6a | `runs/release_1_0.rst` (commit 977bc0f), `runs/make_signoff.rst` |
 | main clock, top | missed at the release: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF. With the port register pair after the release: -107.8 ps at SS (17 endpoints), hold -1.1 ps (sign-off's slack check only). The committed top routed from synthesis, route stopped after six passes with 108 DRC violations: sign-off setup +42.2 ps at SS, hold +1.4 ps at FF; flat timing setup +3.2 ps at SS, hold +1.4 ps at FF. With the stripe tracks closed over the whole slice row (4 DRC violations after six passes): sign-off setup +43.4 ps at SS, hold +2.0 ps at FF | `runs/release_1_0.rst` (commit 977bc0f); `runs/top_st_port_pair.rst` (commit b1f9f67); `runs/top_m7_crossings.rst` (commits cb58334, 0c432c3) |
-| throughput, 8 elements per cycle (at least 99%) | 100% | bench `test=workload`, sign-off's bench in `runs/release_1_0.rst` |
+| throughput, 8 elements per cycle (at least 99%) | 100% with flits in chunk order. Full rate needs the sender to keep within four chunks, and falls to about two thirds at the sender rule's span of eight (`doc/interface.rst`) | bench `test=workload`, sign-off's bench in `runs/release_1_0.rst` |
 | flit latency at most 28 cycles | 26 cycles at the release; 27 with the edge registers | bench `test=latency`, as above; `signoff run --only bench` at commit 77eeac2, recorded in `runs/signoff.csv` by `signoff run --only bench --record` (commit c2e2d6a) |
 | SLVT at most 28% of cells | slice 27.29%; top 6.74% | `make vt-check-slice`, `make vt-check-top` in `runs/release_1_0.rst` |
 | slice near-square at 54%, die at most 16,500 um2 | 55.1% placed, die 15,974 um2 | `make slice-check`, sign-off in `runs/release_1_0.rst` |
@@ -76,17 +76,19 @@ run that made the figure.
 
 The plan estimated 25,000 cells a slice and 14,000 at the top, 214,000 in all. The first synthesis (ORFS, ASAP7,
 `1_2_yosys.v`) gave more, mostly in the Adam datapath's seven FP32 multipliers and five adders, which are mapped
-for delay to meet the period. Both levels lie within their locked planned sizes (50,000 and 28,000 cells).
+for delay to meet the period. The locked limits set 50,000 cells for the slice and 28,000 for the top, and
+sign-off's size check bars a netlist at 1.5 times that (75,000 and 42,000). The slice's 40,619 cells lie within
+its setting. The top's 37,784 are 35% over its setting and pass only under the bar.
 
 | level | logic cells | flops | buffers and ties | cells (sign-off `synth_cells`) | copies |
 | --- | --- | --- | --- | --- | --- |
-| `osu_slice` | 39,091 | 3,500 | 1,704 | 40,795 | 8 |
-| `osu_top` (slices aside) | 32,856 | 12,390 | 2,290 | 35,146 | 1 |
-| all | 345,584 | 40,390 | | 361,506 | |
+| `osu_slice` | 38,986 | 3,500 | 1,633 | 40,619 | 8 |
+| `osu_top` (slices aside) | 35,411 | 13,766 | 2,373 | 37,784 | 1 |
+| all | 347,299 | 41,766 | 15,437 | 362,736 | |
 
-The last column is `signoff run --only size` at commit 9b188c2, which passes at both levels; the other columns
-count the same netlists by cell name (logic cells include the flops, macros aside). The routed slice of run 10 has
-46,956 standard cells besides taps, fill and decaps.
+The last column is `signoff run --only size` on the clean build of commit `48c7ce4` (`runs/make_signoff.rst`),
+which passes at both levels. The other columns count the same netlists by cell name (logic cells include the
+flops, macros aside).
 
 Unit syntheses in each unit's own test folder gave `osu_adam` 40,118 cells (delay-mapped alone), `osu_ingress`
 11,994, `osu_egress` 7,849, `osu_config` 2,456, `osu_bank_ctrl` 2,403, `osu_window` 2,022 and `osu_step_ctrl` 497.
@@ -121,6 +123,8 @@ The slice count stays at eight, since the flit and beat widths divide evenly onl
   `MANIFEST`. `make signoff` runs it last.
 - `make release`, after `make signoff` on a clean checkout, runs `signoff run --release` on both levels side by
   side, each into its own folder under `build/release`, and fails unless both give `SIGNOFF PASS`.
+- `flow/osu_top/eco_slew.tcl`, `eco_slew_extract.tcl` and `eco_slew_route.tcl` are a slew ECO that is neither in
+  the flow nor in CI. They run on the routed top built from commit `c2917af` (`runs/top_slew_eco.rst`).
 - `make model` runs the Murphi models (needs Debian's `rumur`; not part of CI).
 - `make cases` regenerates the vectors with `tests/gen_cases.py`.
 
