@@ -415,9 +415,10 @@ Limits of the views:
 - On the top's ``clk`` pin, ``min_clock_tree_path`` is the slices' clock pins (269.4 ps rising at SS, without
   derate) and ``max_clock_tree_path`` the top's latest register (561.6 ps falling), since ``write_timing_model``
   leaves out the slices' own tree. The latest arrival over both levels is in the Clocks table above.
-- In shift, OpenSTA passes no clock edge through a gate whose ``SE`` is held at 1. The shift SDCs therefore hold
-  the scan flops' ``SE`` pins (at the top also the slices' ``scan_en`` pins) instead of ``scan_en`` and leave the
-  gates free, and reading them fails if any register is left without a clock edge.
+- In shift, OpenSTA with the kit's Liberty passes no clock edge through a gate whose ``SE`` is held at 1 (sign-off
+  reads its own copy, without that condition). The shift SDCs therefore hold the scan flops' ``SE`` pins (at the top
+  also the slices' ``scan_en`` pins) instead of ``scan_en`` and leave the gates free, and reading them fails if any
+  register is left without a clock edge.
 - An empty ``*_electrical.rpt`` means no slew, capacitance or fanout violation.
 
 On the build of ``runs/make_signoff.rst`` the target took 3.2 to 3.5 minutes in three runs, at three sessions of one

@@ -13,7 +13,7 @@ osu_slice,period_ns,0.9375
 osu_slice,power_mw,31.9505
 osu_slice,setup_slack_ns,0.003358
 osu_slice,synth_cells,40619
-osu_slice,timed_endpoints,14822
+osu_slice,timed_endpoints,14851
 osu_slice,wire_length_um,190077
 osu_top,bench_flit_latency_cycles,27
 osu_top,bench_steady_end_ns,2429.9

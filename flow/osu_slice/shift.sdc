@@ -18,10 +18,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # SCAN ENABLE
 set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 # Shift holds SE of every scan flop at 1, so that each takes SI. The case is
-# put on the flops' pins and not on scan_en, because OpenSTA passes no clock
-# edge through a clock gate whose SE is held, and the gated registers would
-# go untimed. scan_en stays free and is timed into the gates' SE pins
-# against its port budget below.
+# put on the flops' pins and not on scan_en, because OpenSTA with the kit's
+# Liberty passes no clock edge through a clock gate whose SE is held, and the
+# gated registers would go untimed. scan_en stays free and is timed into the
+# gates' SE pins against its port budget below.
 set_case_analysis 1 $scan_enables
 
 # PORT DRIVERS AND LOADS

@@ -17,9 +17,10 @@ set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -f
 lappend scan_enables {*}[get_pins -of_objects [get_cells -filter "ref_name == osu_slice"] -filter "name == scan_en"]
 # Shift holds SE of every scan flop and the slices' scan_en pins at 1, so
 # that each flop takes SI. The case is put on those pins and not on scan_en,
-# because OpenSTA passes no clock edge through a clock gate whose SE is held,
-# and the gated registers would go untimed. scan_en stays free and is timed
-# into the gates' SE pins against its port budget below.
+# because OpenSTA with the kit's Liberty passes no clock edge through a clock
+# gate whose SE is held, and the gated registers would go untimed. scan_en
+# stays free and is timed into the gates' SE pins against its port budget
+# below.
 set_case_analysis 1 $scan_enables
 
 # PORT DRIVERS AND LOADS
