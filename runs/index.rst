@@ -3,7 +3,7 @@ Runs
 
 One line per run that decided something. Timing is at SS (setup) and FF (hold), read by the flow's own reports at
 the stage named, so no figure here is a sign-off figure. The DRC count is the detailed router's own. Sign-off runs
-are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs/make_signoff.rst``, ``runs/closure_build.rst`` and ``runs/release_1_0.rst``.
+are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs/make_signoff.rst``, ``runs/closure_build.rst``, ``runs/release_1_0.rst`` and ``runs/shift_constraints.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -625,3 +625,19 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - 4
      - sign-off's slack, clocks and electrical met (no slew pin over the limit); drc, lvs, flat timing and the clock check not run
+   * - clean build of 48c7ce4, slice (``runs/make_signoff.rst``)
+     - routed, extracted
+     - +3.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - SIGNOFF PASS with the mended shift constraints (``runs/shift_constraints.rst``); ``scan_en`` into the clock gates +4,467.3 ps setup at SS, +126.0 ps hold at FF
+   * - clean build of 48c7ce4, top (``runs/make_signoff.rst``)
+     - global route
+     - +11.7
+     - 0
+     - +5.0
+     - 0
+     -
+     - placement +74.4 ps, tree +14.2 ps; insertion 500.2 to 582.1 ps, skew 81.9 ps over both levels, as in the trial of the stripe track closure

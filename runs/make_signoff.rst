@@ -186,3 +186,24 @@ The top ran to the first pass of detailed routing with the same figures as the s
 (``runs/top_m7_crossings.rst``, "South row on the north edge's track phase"), whose route had by then stalled at
 the south row's edge. The build was stopped in the top's second pass, so the top was not signed off and no own
 check ran on this build.
+
+Clean build of 48c7ce4 with the mended shift constraints
+--------------------------------------------------------
+
+A fresh clone of commit ``48c7ce4`` was built with an empty ``HOME`` by ``make slice-final slice-abstract
+SLICE_GRT_GATE=0`` and ``make top-grt``, at the pinned eight threads. Every stage gave the figures of the earlier
+builds and trials to the tenth of a ps::
+
+    slice  3_place_slow max: WNS 11.2 ps    4_cts_slow max: WNS 0.2 ps    5_1_grt_slow max: WNS -2.6 ps
+    slice  6_final_slow max: WNS 3.4 ps     6_final_fast min: WNS 7.9 ps   (route 8913 ... 3 3 0 violations)
+    top    3_place_slow max: WNS 74.4 ps    4_cts_slow max: WNS 14.2 ps   5_1_grt_slow max: WNS 11.7 ps
+    top    5_1_grt_fast min: WNS 5.0 ps     insertion 500.2 to 582.1 ps, skew 81.9 ps over both levels
+
+The slice's sign-off ran at five cores beside the top's flow, with the shift constraints of
+``runs/shift_constraints.rst`` (commit ``0904549`` of that clone, the same constraints as ``f267c70``)::
+
+    SIGNOFF PASS osu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +3.4 ps, hold +7.9 ps, 31.95 mW and 40,619 synthesized cells. The top's detailed route ran in the same
+folders at fourteen threads with ``NUM_CORES`` edited in the clone, since the router has given the same result at
+seven, eight and fifteen threads (``runs/top_m7_crossings.rst``).

@@ -46,7 +46,10 @@ on that database swaps that pin's buffer and leaves no driver over it. Its DRC v
 The slice's SLVT recovery now restores parasitics after each batch of swaps at placement and after the tree. Its
 tree stage ends at +0.2 ps instead of -9.7 ps, and the routed slice at +3.4 ps after the Vt ECO
 (`runs/slice_vt_recovery.rst`). A clean `make signoff` of commit `c2e2d6a` gave the slice `SIGNOFF PASS` (setup +3.4 ps,
-hold +7.9 ps) and was stopped in the top's detailed route (`runs/make_signoff.rst`).
+hold +7.9 ps) and was stopped in the top's detailed route (`runs/make_signoff.rst`). A clean build of commit
+`48c7ce4` repeated every stage's figures, and its slice gave `SIGNOFF PASS` with the mended shift constraints,
+which time `scan_en` into the clock gates (`runs/shift_constraints.rst`). Its top reached detailed routing and was
+not finished or signed off with them.
 
 The RTL is frozen at commit `2156fc6` (`doc/spec.rst`, "RTL freeze"). Every RTL change after it names its reason
 from a report in the change table there.
@@ -58,7 +61,7 @@ run that made the figure.
 
 | target | result | run |
 | --- | --- | --- |
-| main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO; +3.4 ps and +7.9 ps in the clean build of commit c2e2d6a | `runs/release_1_0.rst` (commit 977bc0f), `runs/make_signoff.rst` |
+| main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO; +3.4 ps and +7.9 ps in the clean builds of commits c2e2d6a and 48c7ce4 | `runs/release_1_0.rst` (commit 977bc0f), `runs/make_signoff.rst` |
 | main clock, top | missed at the release: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF. With the port register pair after the release: -107.8 ps at SS (17 endpoints), hold -1.1 ps (sign-off's slack check only). The committed top routed from synthesis, route stopped after six passes with 108 DRC violations: sign-off setup +42.2 ps at SS, hold +1.4 ps at FF; flat timing setup +3.2 ps at SS, hold +1.4 ps at FF. With the stripe tracks closed over the whole slice row (4 DRC violations after six passes): sign-off setup +43.4 ps at SS, hold +2.0 ps at FF | `runs/release_1_0.rst` (commit 977bc0f); `runs/top_st_port_pair.rst` (commit b1f9f67); `runs/top_m7_crossings.rst` (commits cb58334, 0c432c3) |
 | throughput, 8 elements per cycle (at least 99%) | 100% with flits in chunk order. Full rate needs the sender to keep within four chunks, and falls to about two thirds at the sender rule's span of eight (`doc/interface.rst`) | bench `test=workload`, sign-off's bench in `runs/release_1_0.rst` |
 | flit latency at most 28 cycles | 26 cycles at the release; 27 with the edge registers | bench `test=latency`, as above; `signoff run --only bench` at commit 77eeac2, recorded in `runs/signoff.csv` by `signoff run --only bench --record` (commit c2e2d6a) |
@@ -70,7 +73,7 @@ run that made the figure.
 | static IR drop, 1% slice and 1.5% top | slice 0.31% VDD, 0.37% VSS; top 1.09% VDD, 1.07% VSS at 286.7 mW | sign-off in `runs/release_1_0.rst` |
 | fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 96.3% of nets within 10%, WNS 27.1 ps apart (flow RC 88.3%, 5.4 ps); top on the platform's figures, 63.0%, 66.9 ps apart | `make rc-fit-slice`, `make rc-fit-top` in `runs/release_1_0.rst` |
 | stage margins (slice 8/0/0 ps, top 33/0/0 ps, measured to sign-off after the Vt ECO) | slice missed: +11.2, +0.2 and -2.6 ps (global route misses); top met on the committed top routed from synthesis: +74.4, +14.2 and +12.1 ps. At the release, against the floors of that time, slice tree -9.7 and global route -3.4 ps, top -5.1, -82.0 and -84.2 ps | `runs/slice_vt_recovery.rst`, `runs/top_m7_crossings.rst`; `make margin-check` in `runs/release_1_0.rst` |
-| sign-off | slice SIGNOFF PASS, release bars passed; top SIGNOFF OPEN on slack and electrical, release bars failed on the same two; DRC and LVS pass. Slice SIGNOFF PASS again in the clean build of commit c2e2d6a | `runs/signoff.csv`, `runs/release_1_0.rst`, `runs/make_signoff.rst` |
+| sign-off | slice SIGNOFF PASS, release bars passed; top SIGNOFF OPEN on slack and electrical, release bars failed on the same two; DRC and LVS pass. Slice SIGNOFF PASS again in the clean build of commit c2e2d6a, and in that of 48c7ce4 with the mended shift constraints (`runs/shift_constraints.rst`) | `runs/signoff.csv`, `runs/release_1_0.rst`, `runs/make_signoff.rst` |
 
 ## Size
 
