@@ -641,3 +641,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      -
      - placement +74.4 ps, tree +14.2 ps; insertion 500.2 to 582.1 ps, skew 81.9 ps over both levels, as in the trial of the stripe track closure
+   * - the same, detailed route at fourteen threads (``runs/make_signoff.rst``)
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 17,663
+     - first pass as in the trial at fifteen threads; stopped in the second pass, not finished or signed off

@@ -207,3 +207,10 @@ The slice's sign-off ran at five cores beside the top's flow, with the shift con
 with setup +3.4 ps, hold +7.9 ps, 31.95 mW and 40,619 synthesized cells. The top's detailed route ran in the same
 folders at fourteen threads with ``NUM_CORES`` edited in the clone, since the router has given the same result at
 seven, eight and fifteen threads (``runs/top_m7_crossings.rst``).
+
+The first pass took 1 h 36 min, about 40 minutes of it beside a CI run, and counted the trial's figure::
+
+    [INFO DRT-0199]   Number of violations = 17663.
+
+The build was stopped in the second pass. So the top was neither finished nor signed off with the mended shift
+constraints. Only its early sign-off on the synthesized netlist ran with them (CI, passed).
