@@ -311,7 +311,7 @@ and 8 ps of hold uncertainty and a 5% derate on cells and nets, early and late. 
 corner only, so its arcs take 10%. The flow reads ``func.sdc`` with ``scan_en`` free, so that placement and repair
 see the shift paths at the functional period. Sign-off's ``func`` mode holds ``scan_en`` at 0. ``shift`` runs every
 clock at 10 ns and holds the scan flops' ``SE`` pins at 1, not ``scan_en``, because OpenSTA with the kit's Liberty
-passes no clock edge through a clock gate whose ``SE`` is held. ``scan_en`` is then timed into the gates against its 5 ns port budget,
+passes no clock edge through a clock gate whose ``SE`` is held. ``scan_en`` is then timed into the gates, and at the top into the slices' ``scan_en`` pins, against its 5 ns port budget,
 and reading ``shift.sdc`` fails if any register is left without a clock edge. There are no other exceptions.
 
 Stage margins

@@ -355,8 +355,11 @@ chains, each from ``scan_in[c]`` to ``scan_out[c]`` (``doc/scan.rst``):
      - top
 
 Shift runs with ``scan_en`` high at 100 MHz on both clocks. ``scan_en`` also opens every clock gate through its
-``SE`` pin. It must be held low in the functional mode. Sign-off's ``shift`` mode times the block at 10 ns. Setup
-passes with 576.7 ps at SS, and hold with 11.4 ps at SS and 2.1 ps at FF (``signoff``). All 44 chains flush end
+``SE`` pin. It must be held low in the functional mode. Sign-off's ``shift`` mode times the block at 10 ns. On the
+top routed from commit ``48c7ce4`` (``runs/shift_constraints.rst``), setup misses by 1,222.4 ps at SS from
+``scan_en`` into ``u_slice_4/scan_en``, and by 365.8 ps into ``u_slice_0``: the top's ``scan_en`` net is a chain of
+68 buffers that arrives 5.68 ns after the port, since the flow's constraints drop its setup into ``clk``. ``scan_en`` into the top's 353 clock gates has +298.6 ps, and shift hold +17.0 ps at SS and
++2.0 ps at FF. All 44 chains flush end
 to end in simulation (``make scan-check-top``, ``runs/release_1_0.rst``). No test patterns have been generated and no fault
 coverage measured.
 
@@ -416,9 +419,9 @@ Limits of the views:
   derate) and ``max_clock_tree_path`` the top's latest register (561.6 ps falling), since ``write_timing_model``
   leaves out the slices' own tree. The latest arrival over both levels is in the Clocks table above.
 - In shift, OpenSTA with the kit's Liberty passes no clock edge through a gate whose ``SE`` is held at 1 (sign-off
-  reads its own copy, without that condition). The shift SDCs therefore hold the scan flops' ``SE`` pins (at the top
-  also the slices' ``scan_en`` pins) instead of ``scan_en`` and leave the gates free, and reading them fails if any
-  register is left without a clock edge.
+  reads its own copy, without that condition). The shift SDCs therefore hold the scan flops' ``SE`` pins instead of
+  ``scan_en`` and leave the gates free, and reading them fails if any register is left without a clock edge. At
+  the top ``scan_en`` is timed into the slices' ``scan_en`` pins too, whose views carry its setup and hold.
 - An empty ``*_electrical.rpt`` means no slew, capacitance or fanout violation.
 
 On the build of ``runs/make_signoff.rst`` the target took 3.2 to 3.5 minutes in three runs, at three sessions of one

@@ -649,3 +649,20 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      -
      - 17,663
      - first pass as in the trial at fifteen threads; stopped in the second pass, not finished or signed off
+   * - the same, routed again from its global route at fourteen threads (``runs/make_signoff.rst``)
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     - 17,663, 1,969, 1,203, 20, 4, 4 and 0 after the seven passes; 3 h 59 min
+   * - the same, finished and extracted (``runs/make_signoff.rst``, ``runs/shift_constraints.rst``)
+     - routed, extracted
+     - +43.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - sign-off's slack, clocks, electrical and lvs met with the slices' ``scan_en`` pins held in shift; with them
+       free, slack fails: shift setup -1,222.4 ps at SS, ``scan_en`` into ``u_slice_4/scan_en``; drc not finished

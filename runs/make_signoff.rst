@@ -212,5 +212,36 @@ The first pass took 1 h 36 min, about 40 minutes of it beside a CI run, and coun
 
     [INFO DRT-0199]   Number of violations = 17663.
 
-The build was stopped in the second pass. So the top was neither finished nor signed off with the mended shift
-constraints. Only its early sign-off on the synthesized netlist ran with them (CI, passed).
+That build was stopped in the second pass.
+
+The top's detailed route was then run again in the same folders from the same global route database, at fourteen
+threads on an otherwise idle machine, with the router's limit of sixteen passes. It took 3 h 59 min, the first
+pass 1 h 41 min and the second 1 h 54 min, and counted::
+
+    17663 1969 1203 20 4 4 0
+
+The first six passes repeat the trial that was stopped after six (``runs/top_m7_crossings.rst``); the seventh, a
+stubborn-tile pass, cleared the four spine violations. The flow then finished the top at the pinned eight
+threads in 21 minutes. Its Vt ECO read setup +34.6 ps at SS and hold -5.4 ps at FF, made 178 swaps to a slower Vt
+for hold and two to a faster one for slew, and ended at hold +2.0 ps, SLVT 3.8% of 53,526 cells, as in the
+trial. Sign-off's slack, clocks and electrical checks with the mended shift constraints::
+
+    PASS  electrical   13 of 13 items passed, 196 s
+    PASS  slack        36 of 36 items passed, 198 s
+    PASS  clocks       16 of 16 items passed, 1184 s
+
+with setup +43.4 ps at SS and hold +2.0 ps at FF in the func mode. That run's shift constraints still held the
+slices' ``scan_en`` pins. With them free, as committed, ``--only slack,sdc,exceptions,constrained`` on the same
+database fails ``slack`` in shift on ``scan_en`` into two slices (``runs/shift_constraints.rst``) and passes the
+rest::
+
+    PASS  constrained  19 of 19 items passed, 1176 s
+    PASS  exceptions   3 of 3 items passed, 1177 s
+    PASS  sdc          23 of 23 items passed, 1178 s
+
+``--only drc,lvs`` at seven cores, beside the other runs::
+
+    PASS  lvs          7 of 7 items passed, 949 s
+
+``drc`` had not finished when this record was written. The finished top is ``runs/top_route_48c7ce4.png``
+(``make top-image`` in the clone).

@@ -39,8 +39,8 @@ Two trials on the placed slice's views, stopped during repair, showed two faults
 The first tree started its setup repair at -272 ps on the ``SE`` pins of the clock gates and on the slices'
 ``scan_en`` pins. ``scan_en`` is timed as a ``clk`` input with the nominal 100 ps of the functional mode, and after
 the tree that budget counts from the mean arrival while the gates are clocked about 290 ps earlier. Sign-off holds
-``scan_en`` at 0 in the functional mode, and its shift mode times ``scan_en`` into the clock gates at 10 ns against
-the 5 ns budget, so neither mode has these paths at the functional period.
+``scan_en`` at 0 in the functional mode, and its shift mode times ``scan_en`` into the clock gates and the slices' ``scan_en`` pins at
+10 ns against the 5 ns budget, so neither mode has these paths at the functional period.
 ``flow/osu_top/func.sdc`` now drops two of its paths in the flow only (outside ``SIGNOFF_MODE``): all of
 ``scan_en`` into ``pclk`` registers, the exception found by the trunk trial, and the setup of ``scan_en`` into
 ``clk`` endpoints. Hold stays timed. We checked the first one on the placed top: it matches the port and the

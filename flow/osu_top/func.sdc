@@ -73,8 +73,10 @@ set_output_delay {*}$pclk_outside -min 0 $pclk_scan_out
 
 # The flow leaves scan_en free for the hold repair of the shift paths.
 # Sign-off's functional mode holds it at 0, and shift.sdc times it into the
-# clock gates at 10 ns against its 5 ns budget. Two of its paths are dropped
-# in the flow only, since sign-off's case analysis removes them here.
+# clock gates and the slices' scan_en pins at 10 ns against its 5 ns budget.
+# Two of its paths are dropped in the flow only, since sign-off's case
+# analysis removes them here. With its setup into clk dropped, repair
+# buffers scan_en for fanout, slew and hold alone.
 # - Into the SE pins of the pclk registers the crossing bound below keeps the
 #   input's reference latency, so after the tree it reads about 600 ps short.
 # - Its setup into clk registers, clock gates and slice pins at the 937.5 ps

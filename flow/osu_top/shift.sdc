@@ -14,14 +14,17 @@ set_timing_derate -late 1.05 -net_delay
 
 # SCAN ENABLE
 set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
-lappend scan_enables {*}[get_pins -of_objects [get_cells -filter "ref_name == osu_slice"] -filter "name == scan_en"]
-# Shift holds SE of every scan flop and the slices' scan_en pins at 1, so
-# that each flop takes SI. The case is put on those pins and not on scan_en,
-# because OpenSTA with the kit's Liberty passes no clock edge through a clock
-# gate whose SE is held, and the gated registers would go untimed. scan_en
-# stays free and is timed into the gates' SE pins against its port budget
-# below.
-set_case_analysis 1 $scan_enables
+# Shift holds SE of every scan flop at 1, so that each flop takes SI. The
+# case is put on those pins and not on scan_en, because OpenSTA with the
+# kit's Liberty passes no clock edge through a clock gate whose SE is held,
+# and the gated registers would go untimed. scan_en stays free and is timed
+# against its port budget below into the gates' SE pins and into the slices'
+# scan_en pins, whose timing views carry its setup and hold to clk and no
+# clock gate. The synthesized netlist has no scan flop yet (they are swapped
+# in after the floorplan), so there the list is empty and no case is set.
+if {[llength $scan_enables] > 0} {
+    set_case_analysis 1 $scan_enables
+}
 
 # PORT DRIVERS AND LOADS
 set inputs [all_inputs -no_clocks]
