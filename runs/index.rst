@@ -665,4 +665,4 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - 0
      - sign-off's slack, clocks, electrical and lvs met with the slices' ``scan_en`` pins held in shift; with them
-       free, slack fails: shift setup -1,222.4 ps at SS, ``scan_en`` into ``u_slice_4/scan_en``; drc not finished
+       free, slack fails: shift setup -1,222.4 ps at SS, ``scan_en`` into ``u_slice_4/scan_en``; drc met on 434 of 2,166 windows

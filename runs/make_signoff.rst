@@ -243,5 +243,10 @@ rest::
 
     PASS  lvs          7 of 7 items passed, 949 s
 
-``drc`` had not finished when this record was written. The finished top is ``runs/top_route_48c7ce4.png``
+    FAIL  drc          3 of 4 items passed, 4855 s
+            fail pending/*: nothing fails under the pending row osu_top:drc: remove the row
+            note: the deck ran on 434 of the die's 2166 windows; --seed draws others
+
+Every DRC rule that sign-off judges passed, and only the stale pending row failed, so ``osu_top:drc`` was removed
+from ``signoff/pending``. The finished top is ``runs/top_route_48c7ce4.png``
 (``make top-image`` in the clone).

@@ -144,5 +144,5 @@ was built. The probe's SDC equals the committed ``flow/osu_top/shift.sdc``.
 Not run
 -------
 
-The old constraints were not run through sign-off at the top. The top's ``drc`` and ``lvs`` with the new
-constraints are recorded in ``runs/make_signoff.rst``. No new layout with a timed ``scan_en`` tree was built.
+The old constraints were not run through sign-off at the top. The top's ``drc`` and ``lvs`` on the same
+database, both met, are recorded in ``runs/make_signoff.rst``. No new layout with a timed ``scan_en`` tree was built.
