@@ -21,20 +21,46 @@ foreach line [split [string trim $eco_lines] "\n"] {
     puts $line
 }
 
+# Where ECO_SHIFT_SDC names the shift constraints, flow/common/eco_scan_en.tcl
+# then chooses the scan enable's swaps in a session of its own, on top of
+# these, and its list is applied after this one.
+set eco_scan_swaps $::env(RESULTS_DIR)/6_eco_scan_swaps.txt
+set eco_lists [list $eco_swaps]
+if {[env_var_exists_and_non_empty ECO_SHIFT_SDC]} {
+    set eco_scan_log $::env(LOG_DIR)/6_eco_scan_en.log
+    file delete -force $eco_scan_swaps
+    set eco_status [catch {
+        exec env ECO_ODB=5_route.odb ECO_SWAPS=$eco_swaps ECO_SPEF=$::env(RESULTS_DIR)/6_eco.spef \
+            ECO_SCAN_SWAPS=$eco_scan_swaps \
+            $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+            $eco_dir/eco_scan_en.tcl > $eco_scan_log 2>@1
+    } eco_error]
+    if {$eco_status || ![file exists $eco_scan_swaps]} {
+        utl::error FLW 996 "Scan enable ECO: the choice of swaps failed ($eco_error); see [file tail $eco_scan_log]"
+    }
+    catch {exec grep -E {FLW-09(8[4-9]|92)} $eco_scan_log} eco_lines
+    foreach line [split [string trim $eco_lines] "\n"] {
+        puts $line
+    }
+    lappend eco_lists $eco_scan_swaps
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
-set eco_count 0
-set eco_file [open $eco_swaps]
-while {[gets $eco_file line] >= 0} {
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [$db findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        utl::error FLW 978 "Vt ECO: cannot swap $name to $master_name"
+foreach eco_list $eco_lists {
+    set eco_count 0
+    set eco_file [open $eco_list]
+    while {[gets $eco_file line] >= 0} {
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [$db findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            utl::error FLW 978 "Vt ECO: cannot swap $name to $master_name"
+        }
+        $inst swapMaster $master
+        incr eco_count
     }
-    $inst swapMaster $master
-    incr eco_count
+    close $eco_file
+    utl::info FLW 979 "Vt ECO: $eco_count masters swapped on the routed database from [file tail $eco_list]"
 }
-close $eco_file
-utl::info FLW 979 "Vt ECO: $eco_count masters swapped on the routed database"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

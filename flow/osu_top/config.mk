@@ -150,3 +150,7 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # Vt ECO on the routed top, in the fill step ahead of the final report
 # (flow/common/eco_vt.tcl), as on the slice.
 export POST_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/common/eco_vt_apply.tcl
+# The same step times scan_en in shift and makes the cells on its paths that
+# miss setup a Vt faster (flow/common/eco_scan_en.tcl), since the functional
+# constraints leave its setup to the shift mode.
+export ECO_SHIFT_SDC = $(TOP_FLOW)/shift.sdc

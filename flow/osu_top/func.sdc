@@ -76,7 +76,9 @@ set_output_delay {*}$pclk_outside -min 0 $pclk_scan_out
 # clock gates and the slices' scan_en pins at 10 ns against its 5 ns budget.
 # Two of its paths are dropped in the flow only, since sign-off's case
 # analysis removes them here. With its setup into clk dropped, repair
-# buffers scan_en for fanout, slew and hold alone.
+# buffers scan_en for fanout, slew and hold alone, and the fill step's scan
+# enable ECO times its setup against shift.sdc on the routed database
+# (flow/common/eco_scan_en.tcl).
 # - Into the SE pins of the pclk registers the crossing bound below keeps the
 #   input's reference latency, so after the tree it reads about 600 ps short.
 # - Its setup into clk registers, clock gates and slice pins at the 937.5 ps
