@@ -26,21 +26,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
 source [file join [file dirname [file normalize [info script]]] vt_cells.tcl]
 
 # The Vt ECO's swaps, made with odb as the fill step makes them
-set eco_block [ord::get_db_block]
-set eco_db [ord::get_db]
-set eco_swapped 0
-set eco_file [open $::env(ECO_SWAPS)]
-while {[gets $eco_file line] >= 0} {
-    lassign $line name master_name
-    set inst [$eco_block findInst $name]
-    set master [$eco_db findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        utl::error FLW 991 "Scan enable ECO: cannot swap $name to $master_name"
-    }
-    $inst swapMaster $master
-    incr eco_swapped
-}
-close $eco_file
+set eco_swapped [vt_apply_swaps $::env(ECO_SWAPS)]
 
 # Parasitics first, then the constraints, so that the port budgets count from
 # the clock arrivals of the extracted tree, as in sign-off.

@@ -45,22 +45,9 @@ if {[env_var_exists_and_non_empty ECO_SHIFT_SDC]} {
     lappend eco_lists $eco_scan_swaps
 }
 
-set block [ord::get_db_block]
-set db [ord::get_db]
+source $eco_dir/vt_cells.tcl
 foreach eco_list $eco_lists {
-    set eco_count 0
-    set eco_file [open $eco_list]
-    while {[gets $eco_file line] >= 0} {
-        lassign $line name master_name
-        set inst [$block findInst $name]
-        set master [$db findMaster $master_name]
-        if {$inst eq "NULL" || $master eq "NULL"} {
-            utl::error FLW 978 "Vt ECO: cannot swap $name to $master_name"
-        }
-        $inst swapMaster $master
-        incr eco_count
-    }
-    close $eco_file
+    set eco_count [vt_apply_swaps $eco_list]
     utl::info FLW 979 "Vt ECO: $eco_count masters swapped on the routed database from [file tail $eco_list]"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

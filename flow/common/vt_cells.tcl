@@ -1,4 +1,5 @@
-# Procedures shared by flow/common/vt_recover.tcl and flow/common/eco_vt.tcl.
+# Procedures shared by flow/common/vt_recover.tcl, eco_vt.tcl, eco_vt_apply.tcl and
+# eco_scan_en.tcl.
 
 # Worst slack at a cell's outputs, setup (check max) or hold (check min)
 proc vt_output_slack {cell {check max}} {
@@ -25,4 +26,27 @@ proc vt_lib_cell {name} {
         if {[string match *_SS_* [get_full_name $lib_cell]]} { return $lib_cell }
     }
     return [lindex [get_lib_cells */$name] 0]
+}
+
+# Swaps the masters of a swap list (one instance and its new master a line,
+# by the database's names) with odb, which leaves every wire and patch as
+# routed, and returns the count.
+proc vt_apply_swaps {path} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set count 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [$db findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            close $file
+            utl::error FLW 978 "Vt ECO: cannot swap $name to $master_name ([file tail $path])"
+        }
+        $inst swapMaster $master
+        incr count
+    }
+    close $file
+    return $count
 }
