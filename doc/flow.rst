@@ -87,6 +87,25 @@ The choice needs its own session because extraction drops the routes' patches fr
 database written after it lost them (sign-off's ``routing`` check then found 15,131 M2 minimum-area errors and
 ``lvs`` three missing wires).
 
+Scan enable ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's functional constraints drop ``scan_en``'s setup into ``clk`` in the flow, so repair buffers that net for
+fanout, slew and hold alone. Its paths to the far slices come out as long buffer chains: 68 buffers in series to
+``u_slice_4/scan_en``. Where ``ECO_SHIFT_SDC`` names the shift constraints (the top's ``config.mk``), the fill step
+runs ``flow/common/eco_scan_en.tcl`` in a session of its own after the Vt ECO has chosen its swaps. That session
+applies those swaps, reads the Vt ECO's SPEF for each corner and then ``shift.sdc``, so that the port budgets count
+from the extracted tree as in sign-off. It then times ``scan_en``:
+
+- Each cell on the worst path of a ``scan_en`` endpoint with under 20 ps of setup slack goes a Vt faster, RVT to
+  LVT or LVT to SLVT under the cap, for up to two rounds. Flops, clock gates, ties and clock cells keep their Vt.
+- A path that then has under 2 ps of hold slack at either corner gets its swapped cells back.
+- A warning (FLW-0988) names the count of ``scan_en`` endpoints that still miss setup.
+
+Its swaps go to ``6_eco_scan_swaps.txt``, which the fill step applies after ``6_eco_swaps.txt``. The ECO changes
+no wire, so it cannot shorten the chain. It can only make its cells faster, and a chain longer than this one
+would still miss.
+
 Slew ECO on the routed top (not in the flow)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

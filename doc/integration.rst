@@ -356,10 +356,11 @@ chains, each from ``scan_in[c]`` to ``scan_out[c]`` (``doc/scan.rst``):
 
 Shift runs with ``scan_en`` high at 100 MHz on both clocks. ``scan_en`` also opens every clock gate through its
 ``SE`` pin. It must be held low in the functional mode. Sign-off's ``shift`` mode times the block at 10 ns. On the
-top routed from commit ``48c7ce4`` (``runs/shift_constraints.rst``), setup misses by 1,222.4 ps at SS from
-``scan_en`` into ``u_slice_4/scan_en``, and by 365.8 ps into ``u_slice_0``: the top's ``scan_en`` net is a chain of
-68 buffers that arrives 5.68 ns after the port, since the flow's constraints drop its setup into ``clk``. ``scan_en`` into the top's 353 clock gates has +298.6 ps, and shift hold +17.0 ps at SS and
-+2.0 ps at FF. All 44 chains flush end
+top routed from commit ``48c7ce4`` and finished at commit ``5e90fbb`` (``runs/shift_constraints.rst``), the worst
+shift setup is +7.6 ps at SS, from ``scan_en`` into ``u_slice_4/scan_en``. The top's ``scan_en`` net is a chain of
+68 buffers to that slice, since the flow's constraints drop its setup into ``clk``, and the fill step's scan enable
+ECO makes the cells on its slowest paths a Vt faster. ``scan_en`` into the top's 353 clock gates has
++1,159.8 ps, and shift hold is +17.0 ps at SS and +2.0 ps at FF. All 44 chains flush end
 to end in simulation (``make scan-check-top``, ``runs/release_1_0.rst``). No test patterns have been generated and no fault
 coverage measured.
 

@@ -666,3 +666,11 @@ are recorded in ``runs/signoff_first_pass.rst``, ``runs/top_route2.rst``, ``runs
      - 0
      - sign-off's slack, clocks, electrical and lvs met with the slices' ``scan_en`` pins held in shift; with them
        free, slack fails: shift setup -1,222.4 ps at SS, ``scan_en`` into ``u_slice_4/scan_en``; drc met on 434 of 2,166 windows
+   * - the same, finished again at commit 5e90fbb with the scan enable ECO (``runs/shift_constraints.rst``)
+     - routed, extracted
+     - +43.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 89 Vt swaps on ``scan_en``'s paths, SLVT 4.0% of 53,526 cells; ECO's own shift setup +7.0 ps into ``u_slice_4/scan_en``

@@ -137,12 +137,82 @@ The cause is the net itself. The flow reads ``func.sdc`` with ``scan_en`` free, 
 drops the port's setup into ``clk`` (at the functional period and its 100 ps budget it cannot be met), so repair
 buffered the net for fanout, slew and hold alone. The path to ``u_slice_4`` runs through 68 buffers in series, most of them driving 17 to
 59 loads, and arrives 5.68 ns after the port at SS. The clock gates at the top sit earlier on that chain and meet
-their check with 298.6 ps. At the 5 ns port budget the top does not deliver ``scan_en`` to slices 4 and 0 within
-one shift cycle. Mending it takes a new top layout whose flow times ``scan_en``'s setup against its shift budget; none
-was built. The probe's SDC equals the committed ``flow/osu_top/shift.sdc``.
+their check with 298.6 ps. At the 5 ns port budget that layout did not deliver ``scan_en`` to slices 4 and 0
+within one shift cycle. The probe's SDC equals the committed ``flow/osu_top/shift.sdc``.
+
+Scan enable ECO
+---------------
+
+A probe on the same sign-off database and SS parasitics, with the committed shift SDC, made every buffer on the
+worst paths into the eight slices SLVT (127 cells, each pair of flavours sharing footprint and pins) and read the
+SPEF again: ``u_slice_4/scan_en`` went from -1,222.4 ps to +7.5 ps and ``u_slice_0/scan_en`` to +679.0 ps, and hold
+at SS kept at least 313.2 ps at every slice. No wire changes, so nothing is routed again. A new layout with a
+timed ``scan_en`` tree would cost a top route of about four hours (``runs/make_signoff.rst``).
+
+The fill step now runs that repair as a stage of the flow (``flow/common/eco_scan_en.tcl``, ``doc/flow.rst``): after
+the Vt ECO has chosen its swaps, a session of its own applies them, reads the Vt ECO's SPEF and then the top's
+``shift.sdc``, and takes the cells on each ``scan_en`` path under 20 ps of setup slack a Vt faster, for up to two
+rounds. The top of the clean build of ``48c7ce4`` was finished again from its routed database (``5_route.odb``,
+unchanged) at commit ``5e90fbb``, at the pinned eight threads. The Vt ECO made the same 180 swaps as before, and
+then::
+
+    [INFO FLW-0985] Scan enable ECO before: shift setup WNS from scan_en -1223.0 ps, hold WNS 401.5 ps at slow, 215.0 ps at fast
+    [INFO FLW-0986] Scan enable ECO round 0: 2 paths under 20.0 ps, 89 cells a Vt faster
+    [INFO FLW-0986] Scan enable ECO round 1: 1 paths under 20.0 ps, 26 cells a Vt faster
+    [INFO FLW-0987] Scan enable ECO: 0 cells back to their first Vt for hold
+    [INFO FLW-0985] Scan enable ECO after: shift setup WNS from scan_en 7.0 ps, hold WNS 312.4 ps at slow, 183.3 ps at fast
+    [INFO FLW-0992] Scan enable ECO: 89 swaps written to 6_eco_scan_swaps.txt, SLVT share 4.0% (2115 of 53526 cells)
+
+The 89 cells end as 82 SLVT and 7 LVT. The flow's own report on ``6_final.odb`` then read setup +43.4 ps at SS and
+hold +2.0 ps at FF in the functional constraints, as before the ECO.
+
+``signoff run signoff/osu_top.toml -j 12`` then ran every check on that database. It passed every check but
+``record``, whose figures were still those of release 1.0 (setup -90.7 ps, 39,085 cells, 56,878 endpoints, 904,211
+um of wire). The same run with ``--record`` at fourteen threads renewed ``runs/signoff.csv`` and gave::
+
+    PASS  slack        36 of 36 items passed, 260 s
+    PASS  clocks       16 of 16 items passed, 1279 s
+    PASS  electrical   13 of 13 items passed, 249 s
+    PASS  sdc          23 of 23 items passed, 1282 s
+    PASS  exceptions   3 of 3 items passed, 1278 s
+    PASS  constrained  19 of 19 items passed, 1279 s
+    PASS  lvs          7 of 7 items passed, 1228 s
+    PASS  drc          3 of 3 items passed, 3370 s
+    PASS  ir           2 of 2 items passed, 1254 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS osu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both runs gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top, from ``timing/*/sta.tsv`` of that run
+     - func
+     - shift
+   * - setup endpoints at SS
+     - 29,606
+     - 29,967
+   * - worst setup at SS
+     - +43.4 ps, ``ag_credit`` to ``u_egress.credit_in``
+     - +7.6 ps, ``scan_en`` to ``u_slice_4/scan_en``
+   * - ``scan_en`` setup at SS into ``u_slice_0`` and into the clock gates
+     - held at 0
+     - +634.5 ps, +1,159.8 ps
+   * - worst hold at SS, FF
+     - +17.0 ps, +2.0 ps
+     - +17.0 ps, +2.0 ps
+   * - ``scan_en`` hold at FF
+     - held at 0
+     - +183.3 ps, into ``u_slice_3/scan_en``
+
+IR drop is 1.09% on ``VDD`` and 1.07% on ``VSS`` at 283.45 mW, and DRC ran on 434 of the die's 2,166 windows.
 
 Not run
 -------
 
-The old constraints were not run through sign-off at the top. The top's ``drc`` and ``lvs`` on the same
-database, both met, are recorded in ``runs/make_signoff.rst``. No new layout with a timed ``scan_en`` tree was built.
+The old constraints were not run through sign-off at the top. No new layout with a timed ``scan_en`` tree was
+built: the ECO makes the chain's cells faster and leaves it as long as it was, so the shift margin into
+``u_slice_4`` is 7.6 ps. The slice was not signed off again, since its flow and constraints did not change. Neither
+a clean ``make signoff`` nor ``make release`` was run.

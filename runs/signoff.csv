@@ -19,16 +19,16 @@ osu_top,bench_flit_latency_cycles,27
 osu_top,bench_steady_end_ns,2429.9
 osu_top,bench_steady_start_ns,989.1
 osu_top,bench_throughput_pct,100
-osu_top,cell_area_um2,9387.65
+osu_top,cell_area_um2,9260.66
 osu_top,core_area_um2,209334
 osu_top,die_area_um2,209334
 osu_top,excepted_endpoints,1560
 osu_top,exceptions,14
-osu_top,hold_slack_ns,0.002135
+osu_top,hold_slack_ns,0.001979
 osu_top,max_delays_ns,0.9375
 osu_top,period_ns,0.9375
-osu_top,power_mw,286.696
-osu_top,setup_slack_ns,-0.090704
-osu_top,synth_cells,39085
-osu_top,timed_endpoints,56878
-osu_top,wire_length_um,904211
+osu_top,power_mw,283.45
+osu_top,setup_slack_ns,0.007587
+osu_top,synth_cells,37784
+osu_top,timed_endpoints,60651
+osu_top,wire_length_um,784855

@@ -1,19 +1,5 @@
-# SCAN ENABLE ECO ON THE ROUTED DATABASE: CHOICE OF SWAPS
-# Run by flow/common/eco_vt_apply.tcl in a session of its own, after the Vt
-# ECO has chosen its swaps, where ECO_SHIFT_SDC names the shift constraints.
-# The flow's functional constraints time the scan enable for hold only, so
-# repair buffers its net for fanout, slew and hold, with no bound on its
-# setup. The shift constraints bound it against the port budget into the
-# clock gates' SE pins and the blocks' scan_en pins. This session times the
-# routed database in shift, with the Vt ECO's swaps and its extraction
-# (ECO_SPEF), and makes every cell on a scan enable path under
-# eco_scan_setup_target ps of setup slack one Vt faster (RVT to LVT, LVT to
-# SLVT), round by round, while the SLVT share stays under the cap. A Vt
-# swap keeps each cell's footprint and pins, so every route stands.
-# A path whose hold slack at any corner then falls under eco_scan_hold_target
-# ps gets its swapped cells back, and the swaps that remain are written to
-# ECO_SCAN_SWAPS, one instance and its new master a line.
-
+# Run by eco_vt_apply.tcl in a session of its own where ECO_SHIFT_SDC is set,
+# after the Vt ECO has chosen its swaps (doc/flow.rst).
 set eco_scan_port scan_en
 set eco_scan_setup_target 20.0
 set eco_scan_hold_target 2.0

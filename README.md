@@ -12,8 +12,12 @@ the flit buffer, the state window, the egress and the APB register file.
 The picture is the finished top of release 1.0 (`runs/release_1_0.rst`, `make top-image`), with the eight slices
 in two rows and the spine between them. The finished slice of that build is `runs/slice_route.png`.
 
-**The design is not signed off.** Release 1.0 is commit `977bc0f`. From a clean checkout of it, `make signoff`
-rebuilt both levels to GDS at the pinned eight threads and ran both sign-off runs and every own check, then
+**The design is not signed off.** Both levels give `SIGNOFF PASS` on the clean build of commit `48c7ce4`, its top
+finished again at commit `5e90fbb` (`runs/shift_constraints.rst`). A clean `make signoff`, which rebuilds both
+levels and runs the project's own checks as well, has not been run since, and `signoff/pending` still holds the RC
+fit and the stage margins.
+
+Release 1.0 is commit `977bc0f`. From a clean checkout of it, `make signoff` rebuilt both levels to GDS at the pinned eight threads and ran both sign-off runs and every own check, then
 `make release` applied sign-off's release bars (`runs/release_1_0.rst`). The slice passes (`SIGNOFF PASS`, release
 bars too). The top's sign-off leaves `slack` and `electrical` open, and flat timing, the RC fit and the stage
 margins fail. The table below gives that build's figures.
@@ -51,9 +55,14 @@ hold +7.9 ps) and was stopped in the top's detailed route (`runs/make_signoff.rs
 which time `scan_en` into the clock gates (`runs/shift_constraints.rst`). Its top, routed again at fourteen threads,
 reached no DRC violation after seven passes, and finished and extracted it passed sign-off's `slack`, `clocks`,
 `electrical` and `lvs` checks (setup +43.4 ps at SS, hold +2.0 ps at FF) while the shift constraints still held the
-slices' `scan_en` pins. They no longer do, and sign-off's `slack` then fails in shift: `scan_en` reaches
+slices' `scan_en` pins. They no longer do, and sign-off's `slack` then failed in shift: `scan_en` reached
 `u_slice_4/scan_en` 1,222.4 ps late at SS, through a chain of 68 buffers, since the flow drops the port's setup
-(`runs/shift_constraints.rst`, `runs/make_signoff.rst`). Sign-off's `drc` found no violation on it (434 of the die's 2,166 windows), so the `osu_top:drc` row is gone from `signoff/pending`.
+(`runs/shift_constraints.rst`, `runs/make_signoff.rst`). Sign-off's `drc` found no violation on it (434 of the die's
+2,166 windows), so the `osu_top:drc` row is gone from `signoff/pending`. The fill step now times `scan_en` in shift
+on the routed database and makes the cells on its failing paths a Vt faster (`flow/common/eco_scan_en.tcl`). The
+same routed top, finished again with it at commit `5e90fbb`, gave `SIGNOFF PASS` in a whole sign-off run: setup
++43.4 ps at SS and hold +2.0 ps at FF in the func mode, and in shift +7.6 ps at SS from `scan_en` into
+`u_slice_4/scan_en` (`runs/shift_constraints.rst`).
 
 The RTL is frozen at commit `2156fc6` (`doc/spec.rst`, "RTL freeze"). Every RTL change after it names its reason
 from a report in the change table there.
@@ -66,7 +75,7 @@ run that made the figure.
 | target | result | run |
 | --- | --- | --- |
 | main clock 1.066 GHz (0.9375 ns), slice | WNS +2.0 ps, hold +7.9 ps at sign-off, routed and extracted after the Vt ECO; +3.4 ps and +7.9 ps in the clean builds of commits c2e2d6a and 48c7ce4 | `runs/release_1_0.rst` (commit 977bc0f), `runs/make_signoff.rst` |
-| main clock, top | missed at the release: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF. With the port register pair after the release: -107.8 ps at SS (17 endpoints), hold -1.1 ps (sign-off's slack check only). The committed top routed from synthesis, route stopped after six passes with 108 DRC violations: sign-off setup +42.2 ps at SS, hold +1.4 ps at FF; flat timing setup +3.2 ps at SS, hold +1.4 ps at FF. With the stripe tracks closed over the whole slice row (4 DRC violations after six passes): sign-off setup +43.4 ps at SS, hold +2.0 ps at FF. The clean build of 48c7ce4, routed to no DRC violation: the same func figures; in shift, setup -1,222.4 ps at SS from `scan_en` into `u_slice_4/scan_en` (2 endpoints), hold +2.0 ps at FF | `runs/release_1_0.rst` (commit 977bc0f); `runs/top_st_port_pair.rst` (commit b1f9f67); `runs/top_m7_crossings.rst` (commits cb58334, 0c432c3); `runs/shift_constraints.rst` |
+| main clock, top | missed at the release: sign-off setup -90.7 ps at SS (st_out_ready into the state-out port register, 595 endpoints), output setup -39.9 ps at ag_data[208]; hold +2.1 ps; flat timing setup -88.1 ps at SS, hold +2.1 ps at FF. With the port register pair after the release: -107.8 ps at SS (17 endpoints), hold -1.1 ps (sign-off's slack check only). The committed top routed from synthesis, route stopped after six passes with 108 DRC violations: sign-off setup +42.2 ps at SS, hold +1.4 ps at FF; flat timing setup +3.2 ps at SS, hold +1.4 ps at FF. With the stripe tracks closed over the whole slice row (4 DRC violations after six passes): sign-off setup +43.4 ps at SS, hold +2.0 ps at FF. The clean build of 48c7ce4, routed to no DRC violation: the same func figures; in shift, setup -1,222.4 ps at SS from `scan_en` into `u_slice_4/scan_en` (2 endpoints), hold +2.0 ps at FF. The same top finished again at 5e90fbb with the scan enable ECO: func the same; shift setup +7.6 ps at SS from `scan_en` into `u_slice_4/scan_en`, hold +2.0 ps at FF | `runs/release_1_0.rst` (commit 977bc0f); `runs/top_st_port_pair.rst` (commit b1f9f67); `runs/top_m7_crossings.rst` (commits cb58334, 0c432c3); `runs/shift_constraints.rst` |
 | throughput, 8 elements per cycle (at least 99%) | 100% with flits in chunk order. Full rate needs the sender to keep within four chunks, and falls to about two thirds at the sender rule's span of eight (`doc/interface.rst`) | bench `test=workload`, sign-off's bench in `runs/release_1_0.rst` |
 | flit latency at most 28 cycles | 26 cycles at the release; 27 with the edge registers | bench `test=latency`, as above; `signoff run --only bench` at commit 77eeac2, recorded in `runs/signoff.csv` by `signoff run --only bench --record` (commit c2e2d6a) |
 | SLVT at most 28% of cells | slice 27.29%; top 6.74% | `make vt-check-slice`, `make vt-check-top` in `runs/release_1_0.rst` |
@@ -77,7 +86,7 @@ run that made the figure.
 | static IR drop, 1% slice and 1.5% top | slice 0.31% VDD, 0.37% VSS; top 1.09% VDD, 1.07% VSS at 286.7 mW | sign-off in `runs/release_1_0.rst` |
 | fitted layer RC, stage delay within 10%, WNS within 15 ps | missed: slice 96.3% of nets within 10%, WNS 27.1 ps apart (flow RC 88.3%, 5.4 ps); top on the platform's figures, 63.0%, 66.9 ps apart | `make rc-fit-slice`, `make rc-fit-top` in `runs/release_1_0.rst` |
 | stage margins (slice 8/0/0 ps, top 33/0/0 ps, measured to sign-off after the Vt ECO) | slice missed: +11.2, +0.2 and -2.6 ps (global route misses); top met on the committed top routed from synthesis: +74.4, +14.2 and +12.1 ps. At the release, against the floors of that time, slice tree -9.7 and global route -3.4 ps, top -5.1, -82.0 and -84.2 ps | `runs/slice_vt_recovery.rst`, `runs/top_m7_crossings.rst`; `make margin-check` in `runs/release_1_0.rst` |
-| sign-off | slice SIGNOFF PASS, release bars passed; top SIGNOFF OPEN on slack and electrical, release bars failed on the same two; DRC and LVS pass. Slice SIGNOFF PASS again in the clean build of commit c2e2d6a, and in that of 48c7ce4 with the mended shift constraints (`runs/shift_constraints.rst`). The top of that build: `clocks`, `electrical` and `lvs` pass, `slack` fails in shift on `scan_en` into two slices; `drc` passes (434 of 2,166 windows) | `runs/signoff.csv`, `runs/release_1_0.rst`, `runs/make_signoff.rst` |
+| sign-off | slice SIGNOFF PASS, release bars passed; top SIGNOFF OPEN on slack and electrical, release bars failed on the same two; DRC and LVS pass. Slice SIGNOFF PASS again in the clean build of commit c2e2d6a, and in that of 48c7ce4 with the mended shift constraints (`runs/shift_constraints.rst`). The top of that build: `clocks`, `electrical` and `lvs` pass, `slack` fails in shift on `scan_en` into two slices; `drc` passes (434 of 2,166 windows). Finished again at commit 5e90fbb with the scan enable ECO, the top gives SIGNOFF PASS (`runs/shift_constraints.rst`); release bars not run | `runs/signoff.csv`, `runs/release_1_0.rst`, `runs/make_signoff.rst` |
 
 ## Size
 
@@ -158,10 +167,11 @@ Also open:
   The port register pair after the release removes that class. Its trial leaves the ingress port registers worst
   (`grad_offset` into `u_ingress.port_slot`, -107.8 ps), and the state-out outputs at -5.1 ps at global route
   behind the show select's copies (`runs/top_st_port_pair.rst`).
-- `scan_en` at the top misses its 5 ns shift budget into slices 4 and 0 (-1,222.4 ps and -365.8 ps at SS on the
-  top routed from commit `48c7ce4`). The flow's constraints drop the port's setup into `clk`, so repair strings its
-  net as 68 buffers in series. Sign-off's `slack` fails on it (`runs/shift_constraints.rst`). A layout whose flow
-  times that setup against the shift budget has not been built.
+- `scan_en` at the top meets its 5 ns shift budget into `u_slice_4` by 7.6 ps at SS, and only after the scan
+  enable ECO has made 89 cells on its path a Vt faster (top routed from commit `48c7ce4`, finished at `5e90fbb`).
+  The flow's constraints drop the port's setup into `clk`, so repair strings its net as 68 buffers in series, and a
+  Vt swap cannot shorten that chain (`runs/shift_constraints.rst`). A layout whose placement and repair time that
+  setup against the shift budget has not been built.
 - Mutant survivors that no port test reaches are listed in `doc/verification.rst`.
 - Neither the kit's Liberty nor the top's constraints limit the slew at a slice's input pins or at the top's output
   ports, so repair leaves long spine nets into the slices unbuffered and sign-off's electrical check does not count
