@@ -10,7 +10,7 @@ the clock and supply must provide, and which figures are measured and which are 
 
 The block is not signed off. Sign-off leaves the top's ``slack`` and ``electrical`` checks open
 (``signoff/pending``), and the slice passes. The figures below describe release 1.0, the clean build of commit
-``977bc0f`` (``runs/release_1_0.rst``).
+``977bc0f`` (``runs/release_1_0.rst``), except in Pins and Scan, which give the later build that each names.
 
 Runs
 ----
@@ -60,17 +60,17 @@ ports of the two links and of the state streams sit together near the middle of 
        ``ag_credit``, ``ag_active``
      - 54
      - M7
-     - x = 254.2 to 306.1
+     - x = 275.3 to 306.1
    * - south
      - ``st_in_data``, ``st_out_data``
      - 1,024
      - M7
-     - x = 38.3 to 516.1
+     - x = 38.8 to 523.4
    * - south
      - ``st_in_valid``, ``st_in_ready``, ``st_active``, ``st_out_valid``, ``st_out_ready``, ``st_out_offset``
      - 30
      - M7
-     - x = 254.2 to 306.1
+     - x = 278.1 to 306.1
    * - south
      - ``clk``
      - 1
@@ -80,10 +80,10 @@ ports of the two links and of the state streams sit together near the middle of 
      - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
      - 84
      - M6
-     - y = 157.3 to 236.9
+     - y = 196.1 to 236.9
    * - east
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - 89
+     - 91
      - M6
      - y = 136.7 to 236.9
    * - whole die
@@ -92,8 +92,8 @@ ports of the two links and of the state streams sit together near the middle of 
      - M9
      - straps 1.6 um wide, 12.48 um pitch
 
-The figures are from the pin list of the ``handoff`` run (``osu_top_pins.csv``), which gives every pin's layer and
-centre. The east edge has 89 pins since the top has 44 scan chains.
+The figures are read from the pins of the top's final DEF (``6_final.def``) in the clean build of commit
+``48c7ce4``, finished again at commit ``5e90fbb``. The east edge holds ``scan_en`` and both ends of the 45 scan chains.
 
 Clocks
 ------
@@ -321,38 +321,9 @@ that includes the SRAM banks rests on their typical-only view.
 Scan
 ----
 
-Every flop of both levels is an ``SDFHx1`` scan flop, except the nine of the reset synchronizers. The block has 44
-chains, each from ``scan_in[c]`` to ``scan_out[c]`` (``doc/scan.rst``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 16 14 30
-
-   * - chains
-     - clock
-     - flops each
-     - inverting
-     - holder
-   * - ``4s+c`` (``s`` = 0 to 7, ``c`` = 0 to 3)
-     - ``clk``
-     - 875
-     - yes
-     - chain ``c`` of slice ``s``, passed through
-   * - 32 to 41
-     - ``clk``
-     - 1,089
-     - yes
-     - top
-   * - 42
-     - ``clk``
-     - 1,088
-     - no
-     - top
-   * - 43
-     - ``pclk``
-     - 403
-     - yes
-     - top
+Every flop of both levels is an ``SDFHx1`` scan flop, except the nine of the reset synchronizers. Each chain runs
+from ``scan_in[c]`` to ``scan_out[c]``. The chains of the slices pass through the top unchanged, and the Chains table
+of ``doc/scan.rst`` gives every chain's clock, length and inversion.
 
 Shift runs with ``scan_en`` high at 100 MHz on both clocks. ``scan_en`` also opens every clock gate through its
 ``SE`` pin. It must be held low in the functional mode. Sign-off's ``shift`` mode times the block at 10 ns. On the
@@ -360,12 +331,10 @@ top routed from commit ``48c7ce4`` and finished at commit ``5e90fbb`` (``runs/sh
 shift setup is +7.6 ps at SS, from ``scan_en`` into ``u_slice_4/scan_en``. The top's ``scan_en`` net is a chain of
 68 buffers to that slice, since the flow's constraints drop its setup into ``clk``, and the fill step's scan enable
 ECO makes the cells on its slowest paths a Vt faster. ``scan_en`` into the top's 353 clock gates has
-+1,159.8 ps, and shift hold is +17.0 ps at SS and +2.0 ps at FF. All 44 chains flush end
-to end in simulation (``make scan-check-top``, ``runs/release_1_0.rst``). No test patterns have been generated and no fault
-coverage measured.
-
-``doc/interface.rst`` still counts chains 32 to 41 as in the first RTL, before the top went to 44 scan ports.
-``doc/scan.rst`` gives the chains as built.
++1,159.8 ps, and shift hold is +17.0 ps at SS and +2.0 ps at FF. The top of that build has not been flushed in
+simulation. The last flush of the top passed on all 45 chains (41,757 flops) of the edge register trial's routed
+top, with the slice of release 1.0 (``make scan-check-top``, ``runs/top_strip_taps.rst``). No test patterns have
+been generated and no fault coverage measured.
 
 Registers
 ---------
