@@ -165,8 +165,9 @@ Runs
    * - ``preset``
      - ``small`` case. ``presetn`` for 33 ns in mid-traffic with no start pending, then for 47 ns with a start
        pending.
-     - The first access after the release completes correctly; registers read 0; the running step completes with
-       its own constants and sets ``DONE``; the pending start is not taken; a later step runs correctly.
+     - The first access after the release completes correctly; every step register reads 0 after both pulses,
+       apart from the one written first; the running step completes with its own constants and sets ``DONE``;
+       the pending start is not taken; a later step runs correctly.
      - R3
    * - ``early``
      - ``small`` case. Flits sent before ``START``; ``rst_n`` while the fabric holds a beat; rerun with early
@@ -326,6 +327,14 @@ this note and with the bench before it:
    * - ``hit`` stuck at 0
      - ``collisions`` fails
      - all twelve pass
+
+After the 47 ns ``presetn`` pulse, ``preset`` reads the step registers from 0x014 to 0x03C as well as the
+``BETA1`` that it has just written. We ran the twelve runs on a copy of the RTL of commit ``d061e78`` in which
+``req_q`` is left out of the ``pclk`` reset of ``osu_apb_regs``. The request of the start held at that pulse then
+stays high through the reset, so the step registers are never cleared. ``preset`` fails on the eleven registers,
+which still hold step 1's values, and the other eleven runs pass. With the bench before, which read only
+``BETA1`` after that pulse, all twelve passed. ``make reset-check`` passes on that copy too, since no start is
+outstanding at its ``presetn`` pulse.
 
 Coverage and mutants
 --------------------

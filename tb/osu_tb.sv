@@ -1700,6 +1700,8 @@ module osu_tb;
       fail("first write after presetn answered with pslverr");
     reg_expect(A_CONSTS, 32'h3F00_0000, 32'hFFFFFFFF, "first write after presetn");
     reg_expect(A_STATUS, 32'h0, 32'h1E, "STATUS after presetn with a start outstanding");
+    for (logic [11:0] a = A_CONSTS + 12'h4; a <= A_NUM; a += 4)
+      reg_expect(a, 32'h0, 32'hFFFFFFFF, "register after presetn with a start outstanding");
     wait_cycles_for("outputs of the running step", 8000, out_run, r + 1);
     clocks(400);
     if (in_run > pending || in_beat > 0)
